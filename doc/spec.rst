@@ -1,0 +1,413 @@
+Pedestrian detection engine
+===========================
+
+The pedestrian detection engine (``pde``) finds pedestrians in the luma image of a
+truck's blind-spot camera. It takes VGA luma at 60 frames/s on an AXI4-Stream, builds
+aggregated channel features at three octaves, compresses each 8x8 block of each
+channel to five transform coefficients, and runs a soft cascade of 512 depth-3 trees
+over every 32x64-pixel window position. Detections leave as 64-bit records on a
+second AXI4-Stream. The block is one flat level on IHP SG13G2, closed at 120 MHz at
+the slow corner (1.08 V, 125 C) with 5% OCV, and at hold at the fast corner.
+
+Ports, registers, packets and records are given in the interface document
+(:doc:`interface`). This document gives the arithmetic, the order of results, the
+rate budget, the floorplan and the clocking. The Python reference model
+(``model/pde_model.py``) follows it bit for bit, and the testbench compares every
+record with the model's.
+
+Data path
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Memories
+   * - ``pix_fifo``
+     - Asynchronous FIFO of 16 entries (Gray pointers) that carries TDATA, TDEST,
+       TUSER and TLAST into ``clk_core``. Its full flag drives ``pix_tready``.
+     - flops
+   * - ``stream_decoder``
+     - Splits the stream by TDEST, checks each frame's geometry, holds the frame
+       size and register file, and writes the model into the tree table.
+     - TREE0-2 (write)
+   * - ``channel_unit``
+     - Gradient, magnitude and six orientation bins, 4x4 cell sums, and the 2x2
+       decimation with gain for octaves 1 and 2.
+     - LUMA, PSUM
+   * - ``compressor``
+     - Row transform of each 8-cell block row, column accumulation, and the five
+       coefficients of each block and channel.
+     - DCTACC, COEF0/1 (write)
+   * - ``window_scheduler``
+     - Releases window rows as block rows complete, forms lane groups, frees ring
+       slots and holds the compressor when no slot is free.
+     -
+   * - ``band_fetch``
+     - Reads the tree word and the seven node features of each tree and broadcasts
+       them to the lanes.
+     - TREE0-2, COEF0/1 (read)
+   * - ``lane_array``, ``lane``
+     - ``LANES`` lanes. Each rebuilds node values, compares, adds leaves and drops
+       out below the cascade threshold.
+     -
+   * - ``det_output``
+     - Formats records, buffers them and drives the north stream.
+     - flops
+
+The parameter ``LANES`` sets the number of lanes (4 to 8). The released design uses
+``LANES = 6``.
+
+Arithmetic
+----------
+
+In this section ``>>`` is an arithmetic shift right (it rounds toward minus
+infinity) and every value is an exact integer. Nothing saturates unless stated.
+
+Gradient and channels
+~~~~~~~~~~~~~~~~~~~~~
+
+For pixel ``(x, y)`` of a frame of ``W`` by ``H`` pixels with luma ``p(x, y)``:
+
+* If ``x >= 2`` and ``y >= 2``, then ``gx = p(x, y-1) - p(x-2, y-1)`` and
+  ``gy = p(x-1, y) - p(x-1, y-2)``. Otherwise ``gx = gy = 0``. The gradient is
+  therefore the central difference around ``(x-1, y-1)``, and it needs only the
+  current line and the two lines above it.
+* ``mag = (|gx| + |gy|) >> 1``, from 0 to 255.
+* The orientation is folded to 0 to 180 degrees: if ``gx < 0``, or ``gx = 0`` and
+  ``gy < 0``, both are negated. With ``ax = gx`` and ``ay = |gy|`` after the fold,
+  ``k = 0`` if ``64*ay < 37*ax``, else ``k = 1`` if ``64*ay < 111*ax``, else
+  ``k = 2``. The bin is ``k`` when ``gy >= 0`` and ``5 - k`` otherwise. The
+  constants 37/64 and 111/64 stand for tan 30 and tan 60 degrees.
+
+The eight pixel channels are: channel 0 the luma ``p``, channel 1 ``mag``, and
+channel ``2 + b`` equal to ``mag`` for ``b`` equal to the bin and 0 for the other
+five.
+
+Octave 0 cells
+~~~~~~~~~~~~~~
+
+Cell ``(i, j)`` of channel ``c`` at octave 0 is the sum of the channel over pixels
+``4i..4i+3`` by ``4j..4j+3``, shifted right by 4. A frame has ``W/4`` cell columns
+and ``N0`` cell rows, where ``N0 = H/4`` for a complete frame (see
+`Frames`_ for a frame that ends early).
+
+Octaves 1 and 2
+~~~~~~~~~~~~~~~
+
+Octave ``o`` (1 or 2) is built from octave ``o - 1`` with the gain register
+``GAIN[c]`` (unsigned, 1.0 is 128):
+
+.. code-block:: text
+
+   top    = (C(2i, 2j)   + C(2i+1, 2j))   >> 1
+   bottom = (C(2i, 2j+1) + C(2i+1, 2j+1)) >> 1
+   C'(i, j) = min(255, ((top + bottom) * GAIN[c] + 128) >> 8)
+
+The gain rounds half up, and it is applied at each step, so octave 2 carries it
+twice. Octave ``o`` has ``W / 2^(o+2)`` cell columns and ``No = N(o-1) >> 1`` cell
+rows. At VGA the octaves have 160x120, 80x60 and 40x30 cells.
+
+Block transform
+~~~~~~~~~~~~~~~
+
+Each octave is cut into blocks of 8x8 cells. Block ``(bx, by)`` of channel ``c``
+holds ``v(x, y) = C(8bx + x, 8by + y)``, and a cell row at or beyond ``No`` counts
+as zero. With the basis rows
+
+.. code-block:: text
+
+   B1 = [ 2,  2,  1,  0,  0, -1, -2, -2 ]
+   B2 = [ 2,  1, -1, -2, -2, -1,  1,  2 ]
+
+(twice the basis values 1, 1/2, 0, -1/2, -1 of the 8-point shift-add transform),
+the row transform of cell row ``y`` is
+
+.. code-block:: text
+
+   s0(y) = sum over x of v(x, y)              (0 to 2040)
+   s1(y) = sum over x of B1[x] * v(x, y)      (-1275 to 1275)
+
+and the five coefficients in zigzag order are column sums, each term truncated as
+it is added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Zigzag index
+     - Name
+     - Sum over y = 0..7
+     - Bits
+   * - 0
+     - DC
+     - ``s0(y)``
+     - 16, unsigned
+   * - 1
+     - AC01
+     - ``s1(y) >> 3``
+     - 12, signed
+   * - 2
+     - AC10
+     - ``(B1[y] * s0(y)) >> 3``
+     - 12, signed
+   * - 3
+     - AC20
+     - ``(B2[y] * s0(y)) >> 3``
+     - 12, signed
+   * - 4
+     - AC11
+     - ``(B1[y] * s1(y)) >> 3``
+     - 12, signed
+
+The sums stay inside their fields for every input: DC is at most 16,320, AC01 lies
+in -1,280 to 1,272, AC10 in -1,275 to 1,275, AC20 in -1,530 to 1,530 and AC11 in
+-1,596 to 1,590. A coefficient set is one 64-bit word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - 63:52
+     - 51:40
+     - 39:28
+     - 27:16
+     - 15:0
+   * - Field
+     - AC11
+     - AC20
+     - AC10
+     - AC01
+     - DC
+
+Because each term is truncated before it is added, the partial sums of a block
+row in progress have the same format as the finished set, and DCTACC holds one
+set a word.
+
+Node values
+~~~~~~~~~~~
+
+A node's feature index ``f`` (10 bits) names channel ``f[9:7]``, cell column
+``fx = f[6:4]`` and cell row ``fy = f[3:0]`` inside the window. For the window
+whose top left cell is ``(wx, wy)``, the cell is ``X = wx + fx``, ``Y = wy + fy``,
+in block ``(X >> 3, Y >> 3)`` at ``x = X & 7``, ``y = Y & 7``. Its value is
+rebuilt from that block's set:
+
+.. code-block:: text
+
+   n = 4*DC + 14*B1[x]*AC01 + 14*B1[y]*AC10 + 13*B2[y]*AC20 + 6*B1[x]*B1[y]*AC11
+   value = min(255, max(0, n >> 8))
+
+The weights 14, 13 and 6 undo the transform's gains (18, 20 and 40.5 over 256) to
+within 5%. A flat block rebuilds exactly.
+
+Trees and cascade
+~~~~~~~~~~~~~~~~~
+
+A tree has seven nodes, each with a feature index and an 8-bit unsigned threshold
+``t``, and eight signed 8-bit leaves. A node's result is 1 when ``value >= t``.
+Node 0 is the root, node ``1 + b0`` the second level and node ``3 + 2*b0 + b1`` the
+third, and the leaf index is ``4*b0 + 2*b1 + b2``.
+
+A window's score starts at 0. For tree ``k`` from 0 to 511 the leaf is added (the
+score is 18 bits, signed, and never overflows). If the score is then below the
+cascade threshold (``CASCADE_THRESHOLD``, 16 bits signed), the window is rejected
+after ``k + 1`` trees. A window that is not rejected after tree 511 is a detection
+with 512 trees.
+
+Window positions and order
+--------------------------
+
+A window is 8x16 cells (32x64 pixels at octave 0) and steps one cell. Octave ``o``
+has window rows ``0`` to ``No - 16`` and window columns ``0`` to ``W/2^(o+2) - 8``.
+At VGA that gives 153x105, 73x45 and 33x15 positions: 16,065, 3,285 and 495, or
+19,845 a frame. Octave 2 holds a window only from 128x256 pixels up.
+
+Window row ``r`` reads cell rows ``r`` to ``r + 15``, so it can run once block row
+``(r + 15) >> 3`` of its octave is finished. The scheduler releases window rows in a
+fixed order, which is the order of the records:
+
+1. When the last line of octave-0 block row ``k`` has been transformed, the block
+   rows that it finishes are taken in octave order: octave 0 block row ``k``, then
+   octave 1 block row ``(k - 1)/2`` if ``k`` is odd, then octave 2 block row
+   ``(k - 3)/4`` if ``k mod 4 = 3``.
+2. At the end of a frame, each octave whose last block row is partial has that
+   block row closed (its missing cell rows are zero), in octave order.
+3. Each block row ``b`` of octave ``o``, when taken, releases every window row
+   ``r`` with ``(r + 15) >> 3 = b``, lowest first, up to ``No - 16``. The closing of
+   the last block row also releases any rows up to ``No - 16`` that are left.
+
+Each released window row is decided in groups of ``LANES`` adjacent positions,
+left to right: group ``g`` holds columns ``g*LANES`` to ``g*LANES + LANES - 1``, and
+the last group of a row holds only the columns that exist. After a group ends, its
+records leave in lane order (lowest column first): a detection record for each
+detection, and, when ``RECORD_ALL`` is set, a rejection record for each rejected
+window too. The frame's trailer follows its last group. A frame without a valid
+model decides no window and sends only its trailer.
+
+Frames
+------
+
+A frame starts with a TDEST 0 beat that has TUSER set. The frame size and every
+register that the data path reads (``CONTROL``, ``CASCADE_THRESHOLD``,
+``GAIN[0..7]``) are copied at that beat, and the copy travels with the frame's rows
+through the compressor, the scheduler and the lanes. A write after that beat never
+changes the frame in flight.
+
+A line ends with TLAST. A line that ends before ``W`` beats is padded with zero
+pixels, and beats after the ``W``-th are dropped until TLAST. A frame is complete
+after ``H`` lines. Its last partial block rows at octaves 1 and 2 are closed, and
+later TDEST 0 beats without TUSER are dropped.
+
+A frame ends early when a beat with TUSER arrives before its ``H``-th line, or when
+``rst_pix_n`` is asserted. The frame then keeps its complete lines, ``N0`` is the
+number of complete cell rows (``lines >> 2``), a partial line or cell row is
+discarded, and the last block row of each octave is closed as at a normal end.
+Its windows are decided and its trailer is sent as usual, with the short-frame
+flag. The next frame is accepted without padding, so an early end costs the next
+frame nothing.
+
+Configuration packets
+~~~~~~~~~~~~~~~~~~~~~
+
+Every packet's first beat carries TUSER, and its last carries TLAST. Frame-size
+and register packets are taken at any time, also inside a frame, and act from the
+next start of frame. A frame-size packet that is not four beats long or names a
+size that is not allowed is dropped and flagged. A model packet waits, with
+``pix_tready`` low, until every earlier frame has been fully decided and its
+trailer sent, which can be about 1.5 ms after the last line at VGA. A model packet
+that starts inside a frame is dropped and flagged in that frame's trailer. The
+model-valid bit is cleared by a core reset and at the first beat of a model
+packet, and set again only by a packet of exactly 12,288 beats.
+
+Error flags
+~~~~~~~~~~~
+
+A flag raised between a frame's first beat and its end goes into that frame's
+trailer. A flag raised between frames goes into the next frame's trailer. The
+flags are listed in the interface document.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage ``reset_sync`` in each clock domain. Each must be held low for at least
+eight ``clk_pix`` periods (334 ns) with both clocks running. That covers the
+two-stage synchronizers that carry each reset into the other domain and the
+pointer clear on both sides of ``pix_fifo``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Pixel side
+     - Core side
+   * - ``rst_pix_n`` alone
+     - ``pix_tready`` falls at once (asynchronously), the write pointer clears.
+     - Two or three ``clk_core`` edges later the FIFO's read side clears on a clock
+       edge. A frame in flight ends early (short-frame flag), a model packet in
+       flight leaves the model invalid, and the decoder discards beats until the
+       next beat with TUSER. Records of earlier frames still leave.
+   * - ``rst_core_n`` alone
+     - Two or three ``clk_pix`` edges later ``pix_tready`` falls on a clock edge
+       and the write pointer clears. Beats accepted in those cycles are dropped.
+     - Every core register clears at once, the model becomes invalid, the frame
+       in flight and its records are lost, and the next trailer carries the
+       core-reset flag. The frame number starts again at 0.
+   * - Both
+     - As each alone.
+     - As each alone.
+   * - Release
+     - ``pix_tready`` rises only when both sides are out of reset and the pointers
+       agree.
+     - The decoder discards beats until a beat with TUSER.
+
+The memories keep their contents through either reset. Note that the tree table
+is kept, but a model must still be sent again, since the model-valid bit clears.
+With ``test_mode`` high the synchronizers are bypassed, so the reset ports reach
+every flop directly.
+
+Memories
+--------
+
+Every SRAM read is captured in a flop next to its DOUT pins in the same cycle.
+Clock-to-DOUT at the slow corner is 6.3 to 6.7 ns for the 512x64 and 5.0 to 5.5 ns
+for the 256x64, so nothing else fits in that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents and address
+     - Words
+   * - LUMA
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - Lines ``y-1`` and ``y-2``. Pixel ``x`` of line ``y`` is byte ``x & 7`` of word
+       ``80*(y & 1) + (x >> 3)``.
+     - 160
+   * - PSUM
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - Octave-0 partial cell sums, 12 bits a channel (channel ``c`` at bits
+       ``12c+11:12c``), 96 bits a cell: cells ``2k`` and ``2k+1`` fill words ``3k``
+       to ``3k+2`` as one 192-bit field, written with the bit mask. Octave-1 and
+       octave-2 ``top`` values, one byte a channel: word ``240 + i`` and ``320 + i``
+       for target cell column ``i``.
+     - 360
+   * - DCTACC
+     - same
+     - Partial set of the block row in progress: word ``base + 8*bx + c``, with
+       base 0, 160 and 240 for octaves 0, 1 and 2.
+     - 280
+   * - COEF0, COEF1
+     - same
+     - Finished sets of three block rows per octave (a ring), even block columns
+       in COEF0 and odd in COEF1. Block row ``b`` of octave ``o`` uses ring slot
+       ``s``, the count of that octave's block rows since reset modulo 3. Word
+       ``base + 8*(stride*s + (bx >> 1)) + c``, with base 0, 240, 360 and stride 10,
+       5, 3 for octaves 0, 1 and 2.
+     - 432
+   * - TREE0, TREE1, TREE2
+     - same
+     - Tree ``k`` at word ``k``: bits 63:0, 127:64 and 191:128 of the tree word.
+     - 512
+
+The tree word holds node ``n`` (0 to 6) at bits ``18n+17:18n`` (feature index in
+the upper 10 bits, threshold in the lower 8) and leaf ``m`` (0 to 7) at bits
+``126+8m+7:126+8m``. Bits 191:190 are zero. A_DLY is tied high and the BIST port
+is tied off.
+
+COEF0 and COEF1 are single-port. When the compressor writes a set in a cycle in
+which ``band_fetch`` reads the same macro, the write wins, ``band_fetch`` repeats
+the read in the next cycle, and the lanes hold for that cycle. A block row's sets
+are written in its last cell row, eight for each block, so this costs at most 160
+cycles in a block-row period.
+
+Rate budget
+-----------
+
+At 60 frames/s with 525 lines a frame, a line is 762 ``clk_pix`` cycles with 640
+active pixels, and ``clk_core`` runs at five times ``clk_pix``. The front end
+accepts one pixel every four core cycles or faster, so the pixel stream never
+waits for it.
+
+The three-slot ring sets the lanes' budget. Octave-0 window rows ``8k-15`` to
+``8k-9`` need block rows ``k-2`` to ``k``, and block row ``k+1`` reuses block row
+``k-2``'s slot, so those rows must be decided within one block-row period:
+
+.. code-block:: text
+
+   P = 32 lines * 762 clk_pix * 5 = 121,920 core cycles
+   positions in P = 1,224 (octave 0) + 292 (octave 1, mean) + 66 (octave 2, mean) = 1,582
+   budget = 121,920 / 1,582 = 77 core cycles a position
+
+A group runs one tree every seven cycles, because ``band_fetch`` reads the seven
+node features of a tree in seven consecutive cycles, in an order that depends on
+no compare. A group of six therefore has about 460 cycles, or 66 trees, for the
+deepest of its windows. The cascade's rejection profile decides whether that is
+enough (see the model document).
+
+The workload run of the testbench prints ``FIGURE window_cycles N``, the cycles in
+which the lane array holds a group divided by the window positions decided (goal:
+at most 77), and ``FIGURE pixel_stall_cycles N``, the ``clk_pix`` cycles inside
+frames with ``pix_tvalid`` high and ``pix_tready`` low (goal: zero).

@@ -1,0 +1,57 @@
+# Pedestrian detection engine: limits from the specification
+kind = "block"
+kit = "ihp-sg13g2"
+
+# Planned size is about 30,000 placed cells; the ceiling is twice that
+cells = 60000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# Core clock, functional mode
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 8.333
+uncertainty_ns = [0.05, 0.25]
+
+# Pixel clock, functional mode, asynchronous to the core clock
+[[timing.clock]]
+name = "clk_pix"
+modes = ["func"]
+period_ns = 41.667
+uncertainty_ns = [0.05, 1.0]
+
+# Scan shift at 25 MHz on both clock ports
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+# Pixel stream, west edge
+[[timing.port]]
+name = "pix_*"
+modes = ["func"]
+input_ns = [0.0, 17.0]
+output_ns = [0.0, 17.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Detection stream, north edge
+[[timing.port]]
+name = "det_*"
+modes = ["func"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Lane cycles per window position, from the workload run
+[[goal]]
+figure = "bench_window_cycles"
+max = 77
