@@ -208,16 +208,18 @@ Records
      - Field
    * - 63:62
      - 3
-   * - 61:56
-     - 0
-   * - 55:48
+   * - 61:40
+     - Core cycles in which the lane array held a group of this frame, saturating
+   * - 39:32
      - Error flags
-   * - 47:32
-     - Detection records sent for the frame
    * - 31:16
-     - Window positions decided
+     - Detection records sent for the frame
    * - 15:0
      - Frame number, counted from 0 after a core reset
+
+The busy-cycle field depends on timing and is not part of the reference model's
+result. The testbench divides its sum by the window positions decided to print
+``FIGURE window_cycles``.
 
 .. list-table:: Error flags
    :header-rows: 1
@@ -268,6 +270,6 @@ Requests that meet
      - The write wins. The read is repeated in the next cycle and the lanes hold.
    * - Reset against a transfer
      - See the reset table in the specification. No beat is accepted on
-       ``pix_*`` while either side of the FIFO is in reset, except in the two or
-       three ``clk_pix`` cycles before a core reset reaches the pixel side, and
-       those beats are dropped.
+       ``pix_*`` while the FIFO's write side is in reset. A core reset reaches the
+       write side through a synchronizer, two or three ``clk_pix`` edges after its
+       assertion, and beats accepted before then are dropped with the frame.

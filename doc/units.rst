@@ -1,0 +1,143 @@
+Unit interfaces
+===============
+
+This page fixes the signals between the units, so that each unit can be built and
+tested on its own. Every channel is a valid/ready pair unless stated, and a
+transfer happens on a ``clk_core`` edge where both are high. Every SRAM sits
+behind a wrapper that registers its inputs next to the macro and captures DOUT in
+a flop in the same cycle, so a read issued in cycle ``t`` returns data in cycle
+``t + 3``.
+
+Top level
+---------
+
+``pde`` holds the eight SRAM wrappers (``u_luma``, ``u_psum``, ``u_dctacc``,
+``u_coef0``, ``u_coef1``, ``u_tree0``, ``u_tree1``, ``u_tree2``), the two
+``reset_sync`` instances and the units. Scan ports stand in the RTL, with
+``scan_out`` tied low until the chains are stitched.
+
+.. list-table:: SRAM wrapper ports (``sram_512x64``, ``sram_256x64``)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``clk``
+     - in
+     - Clock of the macro, the input registers and the capture flops
+   * - ``req``
+     - in
+     - Access in this cycle
+   * - ``we``
+     - in
+     - Write (with ``req``)
+   * - ``addr``
+     - in
+     - 9 or 8 bits
+   * - ``wdata``, ``wmask``
+     - in
+     - 64 bits each; a mask bit of 1 writes that bit
+   * - ``rdata``
+     - out
+     - Captured read data, valid three cycles after a read request and held until
+       the next read returns
+
+Frame context
+-------------
+
+The decoder copies the frame context at each start of frame. The front end keeps
+the fields that it needs, and the compressor passes the rest to the scheduler.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Used by
+   * - ``frame_no``
+     - 16
+     - scheduler, ``det_output``
+   * - ``width_code`` (``W / 128``, 1 to 5)
+     - 3
+     - every unit
+   * - ``height`` (``H / 32``, 2 to 15)
+     - 4
+     - decoder, ``channel_unit``
+   * - ``gain``
+     - 8 x 8
+     - ``channel_unit``
+   * - ``threshold`` (``CASCADE_THRESHOLD``)
+     - 16
+     - lanes
+   * - ``record_all``
+     - 1
+     - ``det_output``
+   * - ``model_valid``
+     - 1
+     - scheduler
+
+Decoder to channel unit
+-----------------------
+
+``px_valid``, ``px_ready``, ``px_kind`` (0 pixel, 1 frame end), ``px_data[7:0]``,
+``px_sof`` (first pixel of a frame, with the context on ``px_ctx``), ``px_eol``
+(last pixel of a line, after padding), and with a frame end ``px_flags[7:0]``. The
+decoder pads short lines and drops surplus beats, so every line that reaches the
+channel unit has exactly ``W`` pixels. A frame end follows the last complete line,
+or cuts the frame short (early TUSER or ``rst_pix_n``); the channel unit then
+drops its partial line and partial cell row.
+
+Channel unit to compressor
+--------------------------
+
+``cell_valid``, ``cell_ready``, ``cell_kind`` (0 cell, 1 frame start, 2 frame
+end), ``cell_octave[1:0]``, ``cell_x[7:0]``, ``cell_y[6:0]`` and
+``cell_data[63:0]`` (channel ``c`` at bits ``8c+7:8c``). A frame start carries the
+context, and a frame end carries the flags and the cell-row counts ``n0[6:0]``,
+``n1[5:0]``, ``n2[4:0]``. Within an octave, cells arrive row by row and left to
+right; cells of different octaves interleave.
+
+Compressor to scheduler
+-----------------------
+
+Events, in the order of the release rule of the specification: ``ev_valid``,
+``ev_ready``, ``ev_kind`` (0 frame start, 1 block row, 2 frame end),
+``ev_octave[1:0]``, ``ev_block_row[3:0]``, with the context at a frame start and
+the flags and ``n0``, ``n1``, ``n2`` at a frame end. A block-row event is sent
+after the last set of that block row is written. The last block row of an octave
+that is partial at the end of a frame is written without an event, and the frame
+end event releases every window row that remains.
+
+Ring slots: ``ring_req[2:0]`` and ``ring_grant[2:0]``, one bit an octave. Before
+its first COEF write of a block row of octave ``o``, the compressor raises
+``ring_req[o]`` and waits for ``ring_grant[o]``. It then writes the block row into
+slot ``s``, its own count of that octave's block rows since reset, modulo 3. The
+scheduler keeps the same count and raises the grant only when no window row that
+is released, or will be released, still reads slot ``s``. ``ring_req[o]`` falls
+after the block row's last write.
+
+COEF and TREE ports
+-------------------
+
+``band_fetch`` drives the COEF and TREE wrappers. Writes come from outside and
+are never refused:
+
+* ``coef_wr_valid``, ``coef_wr_bank`` (0 COEF0, 1 COEF1), ``coef_wr_addr[8:0]``,
+  ``coef_wr_data[63:0]`` from the compressor. A write to the bank that
+  ``band_fetch`` reads in that cycle wins, and the read is repeated.
+* ``tree_wr_valid``, ``tree_wr_sel[1:0]``, ``tree_wr_addr[8:0]``,
+  ``tree_wr_data[63:0]`` from the decoder, only while ``backend_idle`` is high.
+
+``backend_idle`` (from the scheduler) is high when every frame that the scheduler
+has seen a start of has been fully decided and its trailer is in the output
+buffer. The decoder holds a model packet until ``backend_idle`` is high and no
+frame is in the front end.
+
+Output
+------
+
+The scheduler reserves room in ``det_output`` for ``LANES`` records and a trailer
+before each group (``out_room``). At the end of a group the lane array gives each
+lane's result (``none``, detection or rejected, trees, score), and ``det_output``
+writes the records in lane order. At the end of a frame the scheduler gives the
+trailer fields.
