@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, and
+again by a second reading of the plan. Each finding below was worked through a
+concrete case. The table keeps the failing case, its severity, the fix that the
+specification now carries, and the testbench run (``+case=NAME``) or flow run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - ``rst_core_n`` alone in mid-line resets the FIFO's read side while the
+       pixel side keeps accepting, so consumed entries are replayed after
+       release. ``rst_pix_n`` alone does the same the other way round.
+     - high
+     - Either reset clears both sides of ``pix_fifo``. ``pix_tready`` stays low
+       until both sides are released and the pointers agree. The decoder
+       discards beats until the next beat with TUSER.
+     - ``reset_pix``, ``reset_core``, ``reset_both`` (with ``+sweep``): no beat
+       accepted in reset, none replayed, a beat in the first cycle after release
+   * - DR2
+     - A model packet right after a frame's last line rewrites the tree table
+       while about 1,714 positions of that frame are still undecided. A register
+       or size write in the same gap changes the frame in flight.
+     - high
+     - Frame size and registers are copied at each start of frame. A model packet
+       waits until every earlier frame is decided. A model packet inside a frame
+       is dropped and flagged. A model of the wrong length clears the
+       model-valid bit.
+     - ``config``
+   * - DR3
+     - Lanes over a pedestrian finish together and produce ``LANES`` records in
+       one cycle. With ``det_tready`` low the output FIFO overflows.
+     - high
+     - A group starts only when the output buffer has room for ``LANES`` records
+       and a trailer. Back-pressure reaches the lanes, the ring, the compressor
+       and ``pix_tready``.
+     - ``backpressure``
+   * - DR4
+     - The three-row ring gives the lanes no slack. At 95 cycles a position the
+       stream stalls about 17,000 cycles every block row.
+     - high
+     - The lane target is 77 cycles a position, derived from the block-row
+       period in the specification's rate budget.
+     - ``workload``: ``FIGURE window_cycles`` (goal at most 77) and
+       ``FIGURE pixel_stall_cycles`` (zero)
+   * - DR5
+     - Eight rotated SRAMs in one south row need 1,988 um, more than a 56% core
+       at 1.3:1 is wide.
+     - high
+     - LUMA lies unrotated in the north-west corner. The seven 512-word strips
+       stand in back-to-back pairs with shared channels, 1,810 um in all.
+     - The floorplan check in CI and the outline derived at RTL freeze
+   * - DR6
+     - A short line, a missing or early TUSER, or an illegal size shifts every
+       later frame or holds a ring slot for good.
+     - medium
+     - The decoder checks TLAST against the width and TUSER against the height,
+       pads short lines, drops surplus beats, rejects illegal sizes and flags
+       each error in a trailer.
+     - ``geometry``
+   * - DR7
+     - ``det_tlast`` on the last detection never comes for a frame with no
+       detection.
+     - medium
+     - Every frame ends with exactly one trailer that carries ``det_tlast``.
+       Detection records never do.
+     - ``empty``, and the one-trailer check on every run
+   * - DR8
+     - The five column sums of a block need more than one 64-bit word, and the
+       PSUM estimate was too small.
+     - medium
+     - Each column term is truncated as it is added, so a set and its partial
+       sums fit one word. PSUM keeps exact 12-bit partial sums, two cells in
+       three words.
+     - ``extremes``: all-255 blocks and stripes that drive each coefficient to
+       its extreme
+   * - DR9
+     - Chain 0 on ``clk_pix`` holds far fewer flops than the core chains, so all
+       eight cannot be balanced within 10%.
+     - medium
+     - Chain 0 holds the ``clk_pix`` flops alone, and chains 1 to 7 are
+       balanced within 10%.
+     - The scan check in CI and the scan shift simulation
+   * - R1
+     - One domain's reset clears the FIFO side of the other, running domain
+       asynchronously, inside the setup window of its flops.
+     - high
+     - Each side takes the other side's reset through a synchronizer, so the
+       running side sees only changes on its own clock edges. The minimum reset
+       length is eight ``clk_pix`` periods.
+     - ``reset_both`` with ``+sweep`` across each ``clk_core`` phase of a
+       transfer
+   * - R2
+     - A frame size set too tall can never be corrected, because every size
+       packet arrives inside a frame and is dropped.
+     - medium
+     - Size and register packets are taken at any time and act from the next
+       start of frame.
+     - ``config``, ``geometry``
+   * - R3
+     - After a reset the decoder cannot tell a packet's first beat from the tail
+       of an interrupted packet.
+     - medium
+     - TUSER marks the first beat of every frame and every packet. After any
+       reset the decoder discards beats until one with TUSER.
+     - ``reset_pix``, ``reset_core``, ``geometry``
+   * - R4
+     - Padding a short frame with zeros stalls the sensor for about 64 lines of
+       the next frame.
+     - medium
+     - A frame that ends early keeps its complete cell rows, and its partial
+       block rows are closed. No padding is inserted.
+     - ``geometry`` (early TUSER, then a frame that must match)
+   * - R5
+     - ``band_fetch`` uses every cycle of the single-port COEF memories, leaving
+       none for the compressor's writes.
+     - medium
+     - A compressor write wins. ``band_fetch`` repeats the read and the lanes hold
+       for that cycle, at most 160 cycles a block-row period.
+     - ``collide``
