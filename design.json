@@ -24,7 +24,28 @@
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [{"port": "rst_pix_n", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "pde_tb",
+    "files": ["tb/pde_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": [
+      "+case=workload",
+      "+case=idle",
+      "+case=quarter",
+      "+case=reset_pix",
+      "+case=reset_core",
+      "+case=reset_both +sweep=1 +seed=7",
+      "+case=config",
+      "+case=backpressure +seed=3",
+      "+case=geometry",
+      "+case=empty",
+      "+case=extremes",
+      "+case=collide"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/pde_model.py",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
