@@ -25,6 +25,9 @@ Top level
    * - ``clk``
      - in
      - Clock of the macro, the input registers and the capture flops
+   * - ``rst_n``
+     - in
+     - Core reset, which clears the request and capture flags (never the contents)
    * - ``req``
      - in
      - Access in this cycle
@@ -47,6 +50,8 @@ Frame context
 
 The decoder copies the frame context at each start of frame. The front end keeps
 the fields that it needs, and the compressor passes the rest to the scheduler.
+Each field travels as its own signal, named after the field with the prefix of
+the channel that carries it (``px_gain``, ``cell_threshold``, ``ev_frame_no``).
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +67,7 @@ the fields that it needs, and the compressor passes the rest to the scheduler.
      - every unit
    * - ``height`` (``H / 32``, 2 to 15)
      - 4
-     - decoder, ``channel_unit``
+     - decoder
    * - ``gain``
      - 8 x 8
      - ``channel_unit``
@@ -80,7 +85,7 @@ Decoder to channel unit
 -----------------------
 
 ``px_valid``, ``px_ready``, ``px_kind`` (0 pixel, 1 frame end), ``px_data[7:0]``,
-``px_sof`` (first pixel of a frame, with the context on ``px_ctx``), ``px_eol``
+``px_sof`` (first pixel of a frame, with the context on the ``px_`` fields), ``px_eol``
 (last pixel of a line, after padding), and with a frame end ``px_flags[7:0]``. The
 decoder pads short lines and drops surplus beats, so every line that reaches the
 channel unit has exactly ``W`` pixels. A frame end follows the last complete line,
@@ -114,7 +119,8 @@ its first COEF write of a block row of octave ``o``, the compressor raises
 slot ``s``, its own count of that octave's block rows since reset, modulo 3. The
 scheduler keeps the same count and raises the grant only when no window row that
 is released, or will be released, still reads slot ``s``. ``ring_req[o]`` falls
-after the block row's last write.
+after the block row's last write and stays low for at least one cycle, because the
+scheduler counts a block row as written when ``ring_req[o]`` falls.
 
 COEF and TREE ports
 -------------------
@@ -130,14 +136,56 @@ are never refused:
 
 ``backend_idle`` (from the scheduler) is high when every frame that the scheduler
 has seen a start of has been fully decided and its trailer is in the output
-buffer. The decoder holds a model packet until ``backend_idle`` is high and no
+buffer. The compressor pulses ``frame_closed`` for one cycle when the scheduler takes
+its frame end event, so the decoder can count the frames still in the front end.
+The decoder holds a model packet until ``backend_idle`` is high and no
 frame is in the front end.
 
-Output
-------
+Back end and output
+-------------------
 
-The scheduler reserves room in ``det_output`` for ``LANES`` records and a trailer
-before each group (``out_room``). At the end of a group the lane array gives each
-lane's result (``none``, detection or rejected, trees, score), and ``det_output``
-writes the records in lane order. At the end of a frame the scheduler gives the
-trailer fields.
+The scheduler prepares the next lane group while the current one runs. It starts
+the group with a one-cycle ``group_start`` when the lanes are free and
+``det_output`` shows room (``out_room``) for ``LANES`` records and a trailer, which
+the group then reserves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Description
+   * - ``group_octave``, ``group_wx``, ``group_wy``
+     - scheduler
+     - Octave, first window column and window row of the group
+   * - ``group_slot``
+     - scheduler
+     - Ring slot of the window row's first block row ``wy >> 3``
+   * - ``group_lanes``
+     - scheduler
+     - Bit ``l`` is set when lane ``l``'s window ``wx + l`` exists
+   * - ``backend_enable``
+     - scheduler
+     - Clock-gate enable of ``band_fetch`` and the lane array, a flop that is high
+       while a group is held or prepared
+   * - ``node_*``
+     - ``band_fetch``
+     - One node of a tree in the cycle in which its two COEF sets arrive: node
+       index, threshold, cell column of lane 0 within its block and the parity of
+       that block column, cell row within the block. Node 6 also brings the leaves
+       (TREE2 and two bits of TREE1).
+   * - ``group_done``
+     - lane array
+     - One-cycle pulse after the tree at which the last running lane stopped
+   * - ``result_valid``, ``result_detect``, ``result_trees``, ``result_margin``
+     - lane array
+     - Each lane's result, held from ``group_done`` until the next group's first
+       tree ends. The margin is the score less the frame's cascade threshold.
+   * - ``trailer_*``
+     - scheduler
+     - Trailer fields, given once the frame's last group has ended
+
+A group may start in the cycle of ``group_done``. ``band_fetch`` and the lane array
+then drop everything still in flight for the old group. ``det_output`` takes one
+lane result a cycle, adds the threshold back to the margin and writes the records
+in lane order.

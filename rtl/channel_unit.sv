@@ -165,6 +165,8 @@ module channel_unit (
   logic [8:0]  value_word;
   logic [2:0]  value_return;
   logic        cell_done;
+  logic [2:0]  last_step;
+  logic [8:0]  flush_word;
 
   // Emission engine
   logic [2:0]  emit_state;
@@ -207,11 +209,11 @@ module channel_unit (
   logic [63:0] out_data;
 
   // Gate the unit's clock a cycle ahead
-  // The gate stays open in reset: a reset that is low from power-up has no falling
-  // edge, and the flops behind the gate then see it only on clock edges.
   assign busy = valid1 | valid2 | valid3 | job_valid | (cell_state != CELL_IDLE) | emit_valid
               | emit_pending | (emit_state != EMIT_IDLE) | cell_valid | row2_read | (row1_return != 3'd0);
 
+  // Keep the gate open in reset. A reset that is low from power-up has no falling
+  // edge, so the flops behind the gate see it only on clock edges.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b1;
@@ -329,7 +331,7 @@ module channel_unit (
     end
   end
 
-  // Position of the next cell job
+  // Step the cell position
   assign next_i = (job_i == last_cell) ? 8'd0 : job_i + 8'd1;
   assign next_y = (job_i == last_cell) ? job_y + 9'd1 : job_y;
 
@@ -384,7 +386,8 @@ module channel_unit (
   // Compare with tan 30 and tan 60 (37/64 and 111/64)
   assign ay_scaled = {1'b0, ay, 6'd0};
   assign ax_37 = {2'd0, ax, 5'd0} + {5'd0, ax, 2'd0} + {7'd0, ax};
-  assign ax_111 = {1'b0, ax, 6'd0} + {2'd0, ax, 5'd0} + {4'd0, ax, 3'd0} + {5'd0, ax, 2'd0} + {6'd0, ax, 1'd0} + {7'd0, ax};
+  assign ax_111 = {1'b0, ax, 6'd0} + {2'd0, ax, 5'd0} + {4'd0, ax, 3'd0}
+                + {5'd0, ax, 2'd0} + {6'd0, ax, 1'd0} + {7'd0, ax};
   assign sector = (ay_scaled < ax_37) ? 2'd0 : ((ay_scaled < ax_111) ? 2'd1 : 2'd2);
 
   always_ff @(posedge gated_clk) begin
@@ -423,7 +426,7 @@ module channel_unit (
   end
 
   // Keep the frame context and the frame end fields
-  assign end_cells = {x[9:2]};
+  assign end_cells = x[9:2];
   assign end_flush = (y[1:0] == 2'd0) & (y[8:2] != 7'd0);
 
   always_ff @(posedge gated_clk) begin
@@ -466,9 +469,11 @@ module channel_unit (
     end
   end
 
-  assign value_word = (cell_state == CELL_FLUSH) ? {flush_i[7:1], 1'b0} + {1'b0, flush_i[7:1]} + (flush_i[0] ? 9'd2 : 9'd0) : word_value;
+  assign flush_word = {flush_i[7:1], 1'b0} + {1'b0, flush_i[7:1]} + (flush_i[0] ? 9'd2 : 9'd0);
+  assign value_word = (cell_state == CELL_FLUSH) ? flush_word : word_value;
   assign emit_free = ~emit_valid & ~emit_pending;
-  assign cell_done = (cell_state == CELL_SUM) & (step == (job_line0 ? 3'd2 : ((job_y[1:0] == 2'd3) ? 3'd4 : 3'd5)));
+  assign last_step = job_line0 ? 3'd2 : ((job_y[1:0] == 2'd3) ? 3'd4 : 3'd5);
+  assign cell_done = (cell_state == CELL_SUM) & (step == last_step);
 
   // Drive the cell engine's accesses, which have the port first
   always_comb begin
@@ -482,28 +487,24 @@ module channel_unit (
     emit_port = 1'b0;
     if (cell_state == CELL_SUM) begin
       if (job_line0) begin
-        case (step)
-          3'd0: begin
-            value_read = job_emit;
-            cell_port = job_emit;
-            psum_addr = value_word;
-          end
-          3'd1: begin
-            cell_port = 1'b1;
-            psum_we = 1'b1;
-            psum_addr = word_a;
-            psum_wdata = job_i[0] ? {partial_first[31:0], 32'd0} : partial_first[63:0];
-            psum_wmask = job_i[0] ? {{32{1'b1}}, 32'd0} : '1;
-          end
-          3'd2: begin
-            cell_port = 1'b1;
-            psum_we = 1'b1;
-            psum_addr = word_b;
-            psum_wdata = job_i[0] ? partial_first[95:32] : {32'd0, partial_first[95:64]};
-            psum_wmask = job_i[0] ? '1 : {32'd0, {32{1'b1}}};
-          end
-          default: ;
-        endcase
+        // Read the finished value of the cell above before its slot is overwritten
+        if (step == 3'd0) begin
+          value_read = job_emit;
+          cell_port = job_emit;
+          psum_addr = value_word;
+        end else if (step == 3'd1) begin
+          cell_port = 1'b1;
+          psum_we = 1'b1;
+          psum_addr = word_a;
+          psum_wdata = job_i[0] ? {partial_first[31:0], 32'd0} : partial_first[63:0];
+          psum_wmask = job_i[0] ? {{32{1'b1}}, 32'd0} : '1;
+        end else begin
+          cell_port = 1'b1;
+          psum_we = 1'b1;
+          psum_addr = word_b;
+          psum_wdata = job_i[0] ? partial_first[95:32] : {32'd0, partial_first[95:64]};
+          psum_wmask = job_i[0] ? '1 : {32'd0, {32{1'b1}}};
+        end
       end else begin
         case (step)
           3'd0: begin

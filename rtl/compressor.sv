@@ -126,10 +126,10 @@ module compressor (
   logic        close_needed;
 
   // Gate the compressor a cycle ahead
-  // The gate stays open in reset: a reset that is low from power-up has no falling
-  // edge, and the flops behind the gate then see it only on clock edges.
   assign busy = (state != TAKE) | buffer_valid | running | ev_valid | coef_wr_valid | frame_closed;
 
+  // Keep the gate open in reset. A reset that is low from power-up has no falling
+  // edge, so the flops behind the gate see it only on clock edges.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b1;
@@ -165,8 +165,9 @@ module compressor (
     end
   end
 
-  assign take_cell = active & cell_valid & (state == TAKE) & (cell_kind == KIND_CELL) & ((cx != 3'd7) | ~buffer_valid);
-  assign take_end = active & cell_valid & (state == TAKE) & (cell_kind[1]) & ~buffer_valid & ~running & ~ev_valid;
+  assign take_cell = active & cell_valid & (state == TAKE) & (cell_kind == KIND_CELL)
+                   & ((cx != 3'd7) | ~buffer_valid);
+  assign take_end = active & cell_valid & (state == TAKE) & cell_kind[1] & ~buffer_valid & ~running & ~ev_valid;
   assign cell_ready = take_cell | take_end | (active & (state == START_TAKE));
 
   always_ff @(posedge gated_clk) begin
@@ -286,7 +287,7 @@ module compressor (
       buffer_s0 <= row_s0;
       buffer_s1 <= row_s1;
     end else if (running & ~step[0] & (step != 5'd0) & (step <= 5'd16)) begin
-      // Shift the next channel's row sums into place, so no select sits in front of the terms
+      // Shift the next channel into place, so no select sits in front of the terms
       buffer_s0 <= buffer_s0 >> 11;
       buffer_s1 <= buffer_s1 >> 12;
     end else if ((state == CLOSE) & close_needed & (close_bx != close_blocks) & ~buffer_valid) begin

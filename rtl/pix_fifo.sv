@@ -126,7 +126,7 @@ module pix_fifo (
     end
   end
 
-  // Write the entries on a gated clock
+  // Write the entries on a clock that runs only for an accepted beat
   clock_gate u_write_gate (
     .clk     (clk_pix),
     .en      (accepted),
@@ -135,9 +135,7 @@ module pix_fifo (
   );
 
   always_ff @(posedge write_clock) begin
-    if (accepted) begin
-      entries[write_count[3:0]] <= input_beat;
-    end
+    entries[write_count[3:0]] <= input_beat;
   end
 
   // Read into the core-side output register

@@ -134,11 +134,11 @@ module stream_decoder (
   logic        pixels_left;
 
   // Gate the decoder whenever it has nothing to do
-  // The gate stays open in reset: a reset that is low from power-up has no falling
-  // edge, and the flops behind the gate then see it only on clock edges.
   assign active_next = beat_valid | px_valid | tree_wr_valid | (state != RUN) | cut_pending
                      | (pixel_reset & (in_frame | packet_open));
 
+  // Keep the gate open in reset. A reset that is low from power-up has no falling
+  // edge, so the flops behind the gate see it only on clock edges.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b1;
@@ -154,7 +154,8 @@ module stream_decoder (
     .gclk    (gated_clk)
   );
 
-  // Count frames between decoder and compressor on the free clock, since the close pulse may come while gated
+  // Count the frames in the front end on the free clock. The close pulse may come
+  // while the decoder's clock is stopped.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frames_in_front <= '0;
@@ -165,8 +166,9 @@ module stream_decoder (
     end
   end
 
-  // Decode the beat at the head
-  assign px_free = ~px_valid | px_ready;
+  // Decode only into an empty output register, so that px_ready reaches no decoding
+  // logic. One pixel every two cycles is twice the rate the channel unit needs.
+  assign px_free = ~px_valid;
   assign last_column = {frame_width_code, 7'd0} - 10'd1;
   assign last_line = {frame_height, 5'd0} - 9'd1;
   assign filled = (column <= last_column) ? column + 10'd1 : column;
