@@ -234,7 +234,8 @@ result. The testbench divides its sum by the window positions decided to print
      - The frame ended early, by a beat with TUSER or by ``rst_pix_n``
    * - 3
      - TDEST 0 beats without TUSER arrived outside a frame and were dropped, or
-       beats outside any packet were dropped
+       beats outside any packet were dropped, also while waiting for TUSER after
+       a reset
    * - 4
      - A model packet started inside a frame and was dropped
    * - 5

@@ -270,15 +270,21 @@ frame nothing.
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every packet's first beat carries TUSER, and its last carries TLAST. Frame-size
-and register packets are taken at any time, also inside a frame, and act from the
-next start of frame. A frame-size packet that is not four beats long or names a
+Every packet's first beat carries TUSER, and its last carries TLAST. A beat with
+TUSER always starts a new frame or packet, so it also ends any packet still open:
+a frame-size packet ended that way is dropped and flagged, and a model packet
+ended that way leaves the model invalid. Frame-size and register packets are
+taken at any time, also inside a frame, and act from the next start of frame. A
+register write takes effect at its data byte, so a register packet cut short keeps
+the writes before the cut. A frame-size packet that is not four beats long or names a
 size that is not allowed is dropped and flagged. A model packet waits, with
 ``pix_tready`` low, until every earlier frame has been fully decided and its
 trailer sent, which can be about 1.5 ms after the last line at VGA. A model packet
 that starts inside a frame is dropped and flagged in that frame's trailer. The
 model-valid bit is cleared by a core reset and at the first beat of a model
-packet, and set again only by a packet of exactly 12,288 beats.
+packet, and set again only by a packet of exactly 12,288 beats. A model packet
+that starts inside a frame writes nothing, and the beats up to its TLAST are
+dropped.
 
 Error flags
 ~~~~~~~~~~~
@@ -316,11 +322,18 @@ pointer clear on both sides of ``pix_fifo``.
        core-reset flag. The frame number starts again at 0.
    * - Both
      - As each alone.
-     - As each alone.
+     - As ``rst_core_n`` alone. The frame in flight is lost without a trailer,
+       so no short-frame flag is raised for it.
    * - Release
      - ``pix_tready`` rises only when both sides are out of reset and the pointers
        agree.
      - The decoder discards beats until a beat with TUSER.
+
+Power-up counts as a core reset, so the first trailer after it carries the
+core-reset flag. Beats discarded after a reset while waiting for TUSER raise
+flag 3 in the next trailer. Records of earlier frames that are still inside the
+engine when ``rst_core_n`` falls are lost, so you should let the output drain
+before a core reset if you need them.
 
 The memories keep their contents through either reset. Note that the tree table
 is kept, but a model must still be sent again, since the model-valid bit clears.
@@ -350,9 +363,12 @@ for the 256x64, so nothing else fits in that cycle.
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - Octave-0 partial cell sums, 12 bits a channel (channel ``c`` at bits
        ``12c+11:12c``), 96 bits a cell: cells ``2k`` and ``2k+1`` fill words ``3k``
-       to ``3k+2`` as one 192-bit field, written with the bit mask. Octave-1 and
-       octave-2 ``top`` values, one byte a channel: word ``240 + i`` and ``320 + i``
-       for target cell column ``i``.
+       to ``3k+2`` as one 192-bit field, written with the bit mask. A finished
+       cell stays in its slot (word ``3k``, or ``3k+2`` for an odd cell) until it is
+       passed on during the first line of the next cell row, so a frame cut in
+       mid-line never passes on a partial cell row. Octave-1 and octave-2 ``top``
+       values, one byte a channel: word ``240 + i`` and ``320 + i`` for target cell
+       column ``i``.
      - 360
    * - DCTACC
      - same
@@ -400,6 +416,13 @@ The three-slot ring sets the lanes' budget. Octave-0 window rows ``8k-15`` to
    P = 32 lines * 762 clk_pix * 5 = 121,920 core cycles
    positions in P = 1,224 (octave 0) + 292 (octave 1, mean) + 66 (octave 2, mean) = 1,582
    budget = 121,920 / 1,582 = 77 core cycles a position
+
+The lanes of a group differ only in the cell column ``x`` inside the block, and
+``B1[x]`` takes five values. The lane array therefore forms ``n - 256*t`` once for
+each bank and each value of ``B1[x]``, and each lane selects the sign of its own.
+Since ``clamp(n >> 8, 0, 255) >= t`` holds exactly when ``n >= 256*t`` or
+``t = 0``, the result is the node result above, and only ten bits fan out to the
+lanes.
 
 A group runs one tree every seven cycles, because ``band_fetch`` reads the seven
 node features of a tree in seven consecutive cycles, in an order that depends on
