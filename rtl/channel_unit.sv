@@ -342,10 +342,17 @@ module channel_unit (
     end
     if (take_pixel) begin
       left <= px_data;
-      if (k != 3'd7) begin
-        line_word[8 * k +: 8] <= px_data;
+    end
+
+    // Store the pixel in its byte of the line word. Constant selects are used because a
+    // variable part-select on the left is written back by Yosys as a select from a negative
+    // offset, which Verilator reads as offset zero.
+    for (int i = 0; i < 7; i++) begin
+      if (take_pixel & (k == 3'(i))) begin
+        line_word[8 * i +: 8] <= px_data;
       end
     end
+
     if (take_pixel & (k == 3'd0)) begin
       row1 <= row1_next;
       row1_prev <= row1[63:56];
@@ -753,9 +760,13 @@ module channel_unit (
       pair_sum <= pair_sum >> 18;
       gain_pair <= gain[16 * gain_ahead +: 16];
     end
-    if ((emit_state == EMIT_GAIN) & (gain_step != 3'd0)) begin
-      result[16 * gain_done +: 8] <= rounded_even[8] ? 8'd255 : rounded_even[7:0];
-      result[16 * gain_done + 8 +: 8] <= rounded_odd[8] ? 8'd255 : rounded_odd[7:0];
+
+    // Write the scaled pair into its result bytes
+    for (int i = 0; i < 4; i++) begin
+      if ((emit_state == EMIT_GAIN) & (gain_step != 3'd0) & (gain_done == 2'(i))) begin
+        result[16 * i +: 8] <= rounded_even[8] ? 8'd255 : rounded_even[7:0];
+        result[16 * i + 8 +: 8] <= rounded_odd[8] ? 8'd255 : rounded_odd[7:0];
+      end
     end
   end
 
