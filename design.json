@@ -30,7 +30,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "seconds": 40,
+    "seconds": 14,
     "plusargs": [
       "+case=workload",
       "+case=idle",

@@ -13,7 +13,8 @@ module pde_tb;
   localparam int QUIET_CYCLES = 2_000;
   localparam int PROGRESS_BEATS = 32_768;
 
-  // Drive pixel inputs a little after each clk_pix edge, never on it.
+  // Drive pixel inputs 1 ns after each clk_pix edge, never on it, because Verilator lets the
+  // design sample a nonblocking update made on the edge by a timed process.
   localparam real DRIVE_DELAY = 1.0;
 
   // Case file operations
@@ -362,9 +363,8 @@ module pde_tb;
   endtask
 
   task automatic start_play(input int number);
-
-    // Run both clocks before the first assertion so that every reset synchronizer output falls from high.
-    // A synchronizer that starts low sends no falling edge, and flops behind a closed clock gate then miss the reset.
+    // Run both clocks before the first assertion, so that every reset synchronizer output falls from high.
+    // A synchronizer that starts low sends no falling edge, and flops behind a closed clock gate would miss it.
     repeat (number == 0 ? PRESTART_CYCLES : 1) @(posedge clk_pix);
     #(reset_phase * core_period);
     pix_tvalid = 1'b0;
@@ -494,7 +494,7 @@ module pde_tb;
              $realtime / 1000.0, names, step + reset_phase, length);
     #(length * pix_period);
 
-    // Release on a pixel edge so that the next beat is offered in the first cycle after it
+    // Release just after a pixel edge, so that the next beat is offered in the first cycle after release
     @(posedge clk_pix);
     #(DRIVE_DELAY);
     if (which[0])
@@ -572,15 +572,14 @@ module pde_tb;
   endtask
 
   task automatic finish_run();
-    longint decided;
     if (failed)
       return;
     $display("%0d records checked, %0d skipped, %0d trailers, %0d beats accepted",
              records_checked, records_skipped, trailers_received, beats_accepted);
     if (positions_entries > 0) begin
-      decided = positions;
-      if (decided > 0)
-        $display("FIGURE window_cycles %0d", (busy_cycles + decided - 1) / decided);
+      $display("%0d busy lane cycles over %0d window positions", busy_cycles, positions);
+      if (positions > 0)
+        $display("FIGURE window_cycles %0d", (busy_cycles + positions - 1) / positions);
       else
         $display("window_cycles not measured: the case decides no window");
       $display("FIGURE pixel_stall_cycles %0d", stall_cycles);
