@@ -1,0 +1,100 @@
+# Pedestrian detection engine build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/config.mk
+
+BUILD = build/pde
+ORFS_WORK = build/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/base
+ORFS_REPORTS = $(ORFS_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/base
+export STAGE_DIR = $(abspath $(BUILD))
+export QT_QPA_PLATFORM = offscreen
+
+OPENROAD = openroad -no_splash -exit -threads $(NUM_CORES)
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS_WORK))
+
+.PHONY: synth floorplan scan pdn place check-floorplan FORCE
+
+synth: $(BUILD)/1_synth.odb
+floorplan: $(BUILD)/2_1_floorplan.odb
+scan: $(BUILD)/2_2_scan.odb
+pdn: $(BUILD)/2_3_pdn.odb
+place: $(BUILD)/3_place.odb
+
+# Stage inputs
+# A stage reruns when the content of its files or the values of its
+# settings change. Each hash file is rewritten only then, so make compares
+# dates of hashes rather than of sources.
+synth_files = $(VERILOG_FILES) $(SDC_FILE) flow/synth.tcl flow/report_synth.tcl
+synth_settings = DESIGN_NAME LIB_FILES ADDITIONAL_LEFS SYNTH_HDL_FRONTEND ABC_AREA CLOCK_GATE_CELL CLOCK_GATE_MIN_FLOPS \
+    REMOVE_ABC_BUFFERS
+
+floorplan_files = $(BUILD)/1_synth.odb flow/common.tcl flow/floorplan.tcl
+floorplan_settings = CORNERS SLOW_LIB_FILES FAST_LIB_FILES PLACE_SITE REMOVE_ABC_BUFFERS TARGET_UTILIZATION CELL_GROWTH \
+    ASPECT_RATIO DIE_MARGIN CHANNEL_WIDTH EAST_CHANNEL_WIDTH MACRO_HALO CHANNEL_DENSITY PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
+
+scan_files = $(BUILD)/2_1_floorplan.odb flow/common.tcl flow/scan.tcl
+scan_settings = SCAN_CHAINS CLOCK_GATE_CELL
+
+pdn_files = $(BUILD)/2_2_scan.odb flow/common.tcl flow/pdn.tcl
+pdn_settings = RAIL_WIDTH METAL5_STRAP_WIDTH METAL5_STRAP_PITCH TOP_STRAP_WIDTH TOP_STRAP_PITCH
+
+place_files = $(BUILD)/2_3_pdn.odb $(SDC_FILE) flow/common.tcl flow/place.tcl flow/stitch.tcl
+place_settings = DONT_USE_CELLS SCAN_CHAINS PLACE_DENSITY GPL_TIMING_DRIVEN BUFFER_GAIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+define refresh_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(foreach name,$(2),echo '$(name)=$($(name))';) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+define run_stage
+	@mkdir -p $(BUILD)/logs
+	@echo "Running $(1)"
+	@start=$$(date +%s); \
+	$(OPENROAD) flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(1).log && \
+	echo "$(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+$(BUILD)/%.hash: FORCE
+	$(call refresh_hash,$($*_files),$($*_settings))
+
+FORCE:
+
+$(BUILD)/synth.hash: $(synth_files)
+$(BUILD)/floorplan.hash: $(floorplan_files)
+$(BUILD)/scan.hash: $(scan_files)
+$(BUILD)/pdn.hash: $(pdn_files)
+$(BUILD)/place.hash: $(place_files)
+
+# Synthesis through ORFS
+$(BUILD)/1_synth.odb: $(BUILD)/synth.hash
+	@mkdir -p $(BUILD)/logs
+	@echo "Running synth"
+	@start=$$(date +%s); \
+	{ $(ORFS) clean_synth && $(ORFS) synth; } > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }; \
+	echo "synth took $$(( $$(date +%s) - start )) s, log in $(BUILD)/logs/synth.log"
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v
+	cp $(ORFS_REPORTS)/synth_stat.txt $(ORFS_REPORTS)/synth_stat_unbuffered.txt $(BUILD)/logs/
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+	$(OPENROAD) flow/report_synth.tcl 2>&1 | tee $(BUILD)/logs/report_synth.log
+
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/floorplan.hash
+	$(call run_stage,floorplan)
+
+$(BUILD)/2_2_scan.odb: $(BUILD)/scan.hash
+	$(call run_stage,scan)
+
+$(BUILD)/2_3_pdn.odb: $(BUILD)/pdn.hash
+	$(call run_stage,pdn)
+
+$(BUILD)/3_place.odb: $(BUILD)/place.hash
+	$(call run_stage,place)
+
+# Floorplan and scan targets on the placed design
+CHECK_ODB = $(BUILD)/3_place.odb
+check-floorplan: $(CHECK_ODB)
+	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_floorplan.tcl

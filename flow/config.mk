@@ -1,0 +1,75 @@
+# Pedestrian detection engine flow settings
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# Design
+export DESIGN_NAME = pde
+export PLATFORM = ihp-sg13g2
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# Keep the thread count fixed, since placement results depend on it.
+export NUM_CORES = 8
+
+# Kit views
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+
+# The flow's copies of the SRAM Liberty give the DOUT load limit in farads,
+# which the timer reads as picofarads, so read the kit's own files.
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+export LIB_FILES = $(SLOW_LIB_FILES)
+export CORNERS = slow fast
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export ABC_AREA = 1
+export CLOCK_GATE_CELL = sg13g2_slgcp_1
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# Floorplan
+export PLACE_SITE = CoreSite
+export REMOVE_ABC_BUFFERS = 1
+export TARGET_UTILIZATION = 56
+export CELL_GROWTH = 20
+export ASPECT_RATIO = 1.3
+export DIE_MARGIN = 25
+export CHANNEL_WIDTH = 130
+export EAST_CHANNEL_WIDTH = 80
+export MACRO_HALO = 10
+export CHANNEL_DENSITY = 40
+export PIN_LAYER_HORIZONTAL = Metal3
+export PIN_LAYER_VERTICAL = Metal4
+
+# Scan
+export SCAN_CHAINS = 8
+export SCAN_BALANCE = 10
+
+# Power grid
+export RAIL_WIDTH = 0.44
+export METAL5_STRAP_WIDTH = 2.2
+export METAL5_STRAP_PITCH = 75.6
+export TOP_STRAP_WIDTH = 2.2
+export TOP_STRAP_PITCH = 50.4
+
+# Placement
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export BUFFER_GAIN = 4
