@@ -15,6 +15,42 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Clock and reset ports, which the specification gives no budget
+[[timing.port]]
+name = "clk_*"
+driver = "sg13g2_buf_8"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_*"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Scan shift, a quarter of the 40 ns shift period from the tester's edge
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "pix_*"
+modes = ["shift"]
+input_ns = [0.0, 17.0]
+output_ns = [0.0, 17.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "det_*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
