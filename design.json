@@ -33,7 +33,7 @@
     "seconds": 14,
     "plusargs": [
       "+case=workload",
-      "+case=idle",
+      "+case=idle +test_mode=1",
       "+case=quarter",
       "+case=reset_pix",
       "+case=reset_core",

@@ -69,3 +69,57 @@ operation:
    * - 15
      - End
      - No record may follow
+
+Runs
+----
+
+The sign-off tool builds the testbench with Verilator and plays the twelve runs of
+``bench.plusargs`` in ``design.json``, each from the project's root. You choose the
+case with ``+case=NAME``. ``+seed=N`` shifts the clock phases, the reset offset and
+the random ``det_tready`` pattern, and ``+period_ns`` (added last by the tool) sets
+the ``clk_core`` period. A run passes when its last line is ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Purpose
+   * - ``+case=workload``
+     - Two 640x96 frames at the 60 frames/s line timing. Prints
+       ``FIGURE window_cycles`` and ``FIGURE pixel_stall_cycles``
+   * - ``+case=idle +test_mode=1``
+     - One frame and a long idle, with ``test_mode`` held high for the whole run.
+       The reset ports then reach the flops without the synchronizers, and the
+       records must be those of functional mode
+   * - ``+case=quarter``
+     - Two small frames at a quarter of the frame rate
+   * - ``+case=reset_pix``, ``+case=reset_core``
+     - A reset of the named kind in mid-line, the line's tail in the first cycle
+       after release, then frames that must match
+   * - ``+case=reset_both +sweep=1 +seed=7``
+     - The reset case played again until its reset has been asserted at each of
+       ten consecutive ``clk_core`` cycles after a beat was accepted
+   * - ``+case=config``
+     - Model, register and frame-size packets between frames and inside them
+   * - ``+case=backpressure +seed=3``
+     - ``RECORD_ALL`` with ``det_tready`` random and held low for long stretches
+   * - ``+case=geometry``
+     - Line and frame faults, and the packet rules listed below
+   * - ``+case=empty``
+     - Frames without a model and without detections
+   * - ``+case=extremes``
+     - Blocks that drive every coefficient to the ends of its range
+   * - ``+case=collide``
+     - A deep cascade, so that compressor writes meet ``band_fetch`` reads
+
+After its frame faults, ``geometry`` checks the packet rules with three more
+frames. The first follows a register packet that writes unlisted addresses
+(0x03, 0x18, 0x40, 0x81 and 0x90, whose low bits name listed registers), a
+one-beat register packet, and a register packet cut before its last write by a
+frame-size packet of seven beats. The second follows a one-beat frame-size packet.
+The third follows a frame-size packet cut by the next packet's first beat, and is
+256x288 pixels with a short last line. Its three octave-2 window rows read
+all three ring slots of that octave, and ``RECORD_ALL`` is set.
+
+The ``idle`` case runs in test mode because its one small frame and long idle
+check nothing in functional mode that the other runs do not.

@@ -325,6 +325,26 @@ def geometry(case):
     case.add(beats[3:])
     case.add(model.frame_beats(frames[6], SMALL_BLANKING))
 
+    # Write unlisted addresses that alias listed ones in their low bits, then a one-beat
+    # register packet and one that a size packet of seven beats cuts before its last write
+    case.add(model.register_packet([(0x03, 0x7F), (0x18, 0x00), (0x81, 0x7F), (0x90, 0x00), (0x40, 0x00)]))
+    case.add(model.packet_beats(model.DEST_REGISTERS, [model.ADDRESS_THRESHOLD_LOW]))
+    case.add(model.register_packet([(model.ADDRESS_THRESHOLD_LOW, 0x20), (model.ADDRESS_CONTROL, 0)])[:3])
+    case.add(model.packet_beats(model.DEST_SIZE, [128, 0, 64, 0, 0, 0, 0]))
+    case.add(model.frame_beats(lines_of(scene.street(488, 128, 96, [(60, 16)], 1)), SMALL_BLANKING))
+
+    # One-beat size packet
+    case.add(model.packet_beats(model.DEST_SIZE, [128]))
+    case.add(model.frame_beats(lines_of(scene.street(489, 128, 96, [(84, 4)], 1)), SMALL_BLANKING))
+
+    # Size packet cut by the next one, then a frame tall enough for three octave-2
+    # window rows, which read three ring slots, and whose last line is short
+    case.add(model.size_packet(128, 64)[:3])
+    case.add(model.size_packet(256, 288))
+    tall = lines_of(scene.street(490, 256, 288, [(24, 40, 2), (150, 120), (200, 210)], 3))
+    tall[-1] = tall[-1][:200]
+    case.add(model.frame_beats(tall, SMALL_BLANKING))
+
 
 def empty(case):
     case.setup(128, 64)

@@ -48,6 +48,7 @@ module pde_tb;
   wire det_tlast;
   wire det_tvalid;
   logic det_tready = 1'b1;
+  logic test_mode = 1'b0;
   wire [7:0] scan_out;
 
   pde dut (
@@ -66,7 +67,7 @@ module pde_tb;
     .det_tvalid (det_tvalid),
     .det_tready (det_tready),
     .scan_en    (1'b0),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_in    (8'h00),
     .scan_out   (scan_out)
   );
@@ -192,6 +193,11 @@ module pde_tb;
       seed = value;
     if ($value$plusargs("sweep=%d", value))
       sweep = int'(value);
+
+    // Hold test_mode for the whole run, which must give the same records
+    if ($value$plusargs("test_mode=%d", value))
+      test_mode = value != 0;
+
     if ($value$plusargs("period_ns=%f", period))
       core_period = period;
     if (core_period < 1.0 || core_period > 100.0) begin
@@ -216,8 +222,9 @@ module pde_tb;
     sweep_start = int'(phase_random % SWEEP_STEPS);
     ready_random = xorshift(phase_random ^ 32'h2545_F491);
 
-    $display("case %s, seed %0d, clk_core %0.3f ns from %0.3f ns, clk_pix %0.3f ns from %0.3f ns",
-             case_name, seed, core_period, core_phase, pix_period, pix_phase);
+    $display("case %s, seed %0d, clk_core %0.3f ns from %0.3f ns, clk_pix %0.3f ns from %0.3f ns%s",
+             case_name, seed, core_period, core_phase, pix_period, pix_phase,
+             test_mode ? ", test_mode high" : "");
   endtask
 
   initial begin : core_clock
