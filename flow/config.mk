@@ -71,5 +71,6 @@ export TOP_STRAP_PITCH = 50.4
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.60
+export TIE_FANOUT = 8
 export GPL_TIMING_DRIVEN = 1
 export BUFFER_GAIN = 4

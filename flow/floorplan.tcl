@@ -30,7 +30,8 @@ foreach inst [$block getInsts] {
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
                 set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
-                set tie_area [expr {$tie_area + ($loads - 1) * $area}]
+                set ties [expr {($loads + $::env(TIE_FANOUT) - 1) / $::env(TIE_FANOUT)}]
+                set tie_area [expr {$tie_area + ($ties - 1) * $area}]
             }
         }
     }
@@ -43,8 +44,8 @@ foreach inst [$block getInsts] {
 puts [format "Logic: %d cells, %.0f um2, %d flops, macros %.0f um2" $cells $cell_area $flops $macro_area]
 
 # Size the core
-# Scan swaps every flop for its twin, and placement gives every tied pin
-# (reset-less flops, SRAM test inputs) its own tie cell. The clock tree and
+# Scan swaps every flop for its twin, and placement gives every TIE_FANOUT
+# tied pins (reset-less flops, SRAM test inputs) a tie cell. The clock tree and
 # repair then add CELL_GROWTH percent. Utilization counts cells and macros
 # over the core. For example, 0.462 mm2 of logic, 0.088 of scan and 0.052
 # of ties grow to 0.723 mm2, and with 1.144 mm2 of macros a 56% core is

@@ -81,9 +81,11 @@ puts "Pulled $pulled capture flops to their DOUT pins, removed [llength $repeate
 # Stitch the scan chains
 source [file join [file dirname [info script]] stitch.tcl]
 
-# Give each tied pin its own tie cell
-repair_tie_fanout sg13g2_tielo/L_LO
-repair_tie_fanout sg13g2_tiehi/L_HI
+# Share tie cells between nearby pins
+# One cell per tied pin (reset-less flops, SRAM test inputs) would add about
+# 7,000 cells. Up to the kit's fanout limit of 8 pins share one instead.
+repair_tie_fanout -max_fanout $::env(TIE_FANOUT) sg13g2_tielo/L_LO
+repair_tie_fanout -max_fanout $::env(TIE_FANOUT) sg13g2_tiehi/L_HI
 
 # Buffer the ports and repair slew, capacitance and fanout
 # Gain-based buffering sizes the trees that the fanout limit of 8 forces
