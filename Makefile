@@ -16,7 +16,7 @@ export QT_QPA_PLATFORM = offscreen
 OPENROAD = openroad -no_splash -exit -threads $(NUM_CORES)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS_WORK))
 
-.PHONY: synth floorplan scan pdn place check-floorplan FORCE
+.PHONY: synth floorplan scan pdn place check-floorplan ci FORCE
 
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -98,3 +98,14 @@ $(BUILD)/3_place.odb: $(BUILD)/place.hash
 CHECK_ODB = $(BUILD)/3_place.odb
 check-floorplan: $(CHECK_ODB)
 	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# Continuous integration
+# The bench, coverage and mutants on the RTL, the flow through placement, the
+# early sign-off run on the placed database and the floorplan check.
+SIGNOFF_CORES = 8
+
+ci:
+	signoff run signoff/pde.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function
+	$(MAKE) place
+	signoff run signoff/pde.toml --early $(BUILD)/3_place.odb -j $(SIGNOFF_CORES)
+	$(MAKE) check-floorplan

@@ -82,10 +82,64 @@ puts "Pulled $pulled capture flops to their DOUT pins, removed [llength $repeate
 source [file join [file dirname [info script]] stitch.tcl]
 
 # Share tie cells between nearby pins
-# One cell per tied pin (reset-less flops, SRAM test inputs) would add about
-# 7,000 cells. Up to the kit's fanout limit of 8 pins share one instead.
-repair_tie_fanout -max_fanout $::env(TIE_FANOUT) sg13g2_tielo/L_LO
-repair_tie_fanout -max_fanout $::env(TIE_FANOUT) sg13g2_tiehi/L_HI
+# repair_tie_fanout gives every tied pin (reset-less flops, SRAM test inputs)
+# its own cell, about 7,000 in all. Instead, the pins are walked in 40 um
+# bands, snaking in x, and each run of TIE_FANOUT pins gets one cell placed
+# at its first pin.
+proc share_ties {master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set output [lindex [lmap mterm [$master getMTerms] {
+        expr {[$mterm getIoType] eq "OUTPUT" ? [$mterm getName] : [continue]}
+    }] 0]
+    set band [ord::microns_to_dbu 40]
+    set created 0
+    foreach tie [$block getInsts] {
+        if {[$tie getMaster] ne $master} {
+            continue
+        }
+        set net [[$tie findITerm $output] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $tie} {
+                continue
+            }
+            set pin [$iterm getBBox]
+            set row [expr {[$pin yMin] / $band}]
+            set x [$pin xMin]
+            if {$row % 2} {
+                set x [expr {-$x}]
+            }
+            lappend loads [list $row $x $iterm]
+        }
+        set loads [lsort -integer -index 1 $loads]
+        set loads [lsort -integer -index 0 $loads]
+        for {set first 0} {$first < [llength $loads]} {incr first $::env(TIE_FANOUT)} {
+            set group [lrange $loads $first [expr {$first + $::env(TIE_FANOUT) - 1}]]
+            set anchor [[lindex $group 0 2] getBBox]
+            set name "tie_[string range $master_name 10 end]_$created"
+            set cell [odb::dbInst_create $block $master $name]
+            set group_net [odb::dbNet_create $block "${name}_net"]
+            [$cell findITerm $output] connect $group_net
+            foreach load $group {
+                set iterm [lindex $load 2]
+                $iterm disconnect
+                $iterm connect $group_net
+            }
+            $cell setLocation [$anchor xMin] [$anchor yMin]
+            $cell setPlacementStatus PLACED
+            incr created
+        }
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+    }
+    puts "Shared $master_name over $created cells"
+}
+share_ties sg13g2_tielo
+share_ties sg13g2_tiehi
 
 # Buffer the ports and repair slew, capacitance and fanout
 # Gain-based buffering sizes the trees that the fanout limit of 8 forces
@@ -95,6 +149,19 @@ repair_design -buffer_gain $::env(BUFFER_GAIN)
 
 # Connect the supply pins of the cells added since the grid
 global_connect
+
+# Stop on a supply pin left open
+set open_supplies 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supplies
+        }
+    }
+}
+if {$open_supplies} {
+    error "$open_supplies supply pins are not connected"
+}
 
 # Legalize
 detailed_placement
