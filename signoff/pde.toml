@@ -2,9 +2,12 @@ include = "signoff/pde.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/pde/1_synth.v"
-odb = "build/pde/6_final.odb"
+odb = "build/pde/$stage.odb"
 gds = "build/pde/6_final.gds"
 
 [[mode]]
