@@ -50,3 +50,37 @@ The worst path of place-4 is an SRAM read, ``u_coef0.u_macro`` to
 ``u_coef0.rdata[15]_reg``. These figures use ideal clocks. The clock tree will
 clock the SRAMs about 1 ns ahead of the registers, which the read paths need at
 the slow corner.
+
+The worst path of place-4 (from the place stage's setup report):
+
+.. code-block:: text
+
+   Startpoint: u_coef0.u_macro
+               (rising edge-triggered flip-flop clocked by clk_core)
+   Endpoint: u_coef0.rdata[15]_reg
+             (rising edge-triggered flip-flop clocked by clk_core)
+   Path Group: clk_core
+   Path Type: max
+   Corner: slow
+
+   Fanout      Cap     Slew    Delay     Time   Description
+   ---------------------------------------------------------------------------------
+                      0.000    0.000    0.000   clock clk_core (rise edge)
+                               0.000    0.000   clock network delay (ideal)
+                      0.000    0.000    0.000 ^ u_coef0.u_macro/A_CLK (RM_IHPSG13_1P_512x64_c2_bm_bist)
+        1    0.008    0.073    6.759    6.759 ^ u_coef0.u_macro/A_DOUT[15] (RM_IHPSG13_1P_512x64_c2_bm_bist)
+                      0.055    0.000    6.760 ^ u_coef0.rdata[15]_reg/D (sg13g2_sdfrbpq_2)
+                                        6.760   data arrival time
+
+                      0.000    8.333    8.333   clock clk_core (rise edge)
+                               0.000    8.333   clock network delay (ideal)
+                              -0.250    8.083   clock uncertainty
+                               0.000    8.083   clock reconvergence pessimism
+                                        8.083 ^ u_coef0.rdata[15]_reg/CLK (sg13g2_sdfrbpq_2)
+                              -0.334    7.749   library setup time
+                                        7.749   data required time
+   ---------------------------------------------------------------------------------
+                                        7.749   data required time
+                                       -6.760   data arrival time
+   ---------------------------------------------------------------------------------
+                                        0.990   slack (MET)
