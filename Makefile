@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 include flow/config.mk
+include flow/own_checks.mk
 
 BUILD = build/pde
 ORFS_WORK = build/orfs
@@ -23,6 +24,8 @@ floorplan: $(BUILD)/2_1_floorplan.odb
 scan: $(BUILD)/2_2_scan.odb
 pdn: $(BUILD)/2_3_pdn.odb
 place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_1_grt.odb
 
 # Stage inputs
 # A stage reruns when the content of its files or the values of its
@@ -44,6 +47,16 @@ pdn_settings = RAIL_WIDTH METAL5_STRAP_WIDTH METAL5_STRAP_PITCH TOP_STRAP_WIDTH 
 
 place_files = $(BUILD)/2_3_pdn.odb $(SDC_FILE) flow/common.tcl flow/place.tcl flow/stitch.tcl
 place_settings = DONT_USE_CELLS SCAN_CHAINS PLACE_DENSITY GPL_TIMING_DRIVEN BUFFER_GAIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+cts_files = $(BUILD)/3_place.odb $(SDC_FILE) flow/common.tcl flow/cts.tcl
+cts_settings = CLOCK_GATE_CELL MACRO_HALO CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_ROOT_BUFFER CTS_BUFFERS \
+    TRUNK_BUFFER CLOCK_PAD_BUFFER CLOCK_DELAY_CELLS CLOCK_BALANCE_TOLERANCE SRAM_CLOCK_LEAD SRAM_BRANCH_BUFFER \
+    SRAM_BRANCH_SPACING SETUP_MARGIN HOLD_MARGIN CLOCK_SLEW_LIMIT CLOCK_MAX_FANOUT CLOCK_SPLIT_BUFFER CLOCK_GROUP_SIZE \
+    CLOCK_GROUP_SPAN
+
+grt_files = $(BUILD)/4_cts.odb $(SDC_FILE) flow/common.tcl flow/grt.tcl
+grt_settings = MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS GRT_CONGESTION_ITERATIONS SETUP_MARGIN HOLD_MARGIN \
+    ANTENNA_CELL ANTENNA_MARGIN GRT_ANTENNA_ITERATIONS
 
 define refresh_hash
 	@mkdir -p $(@D)
@@ -69,6 +82,8 @@ $(BUILD)/floorplan.hash: $(floorplan_files)
 $(BUILD)/scan.hash: $(scan_files)
 $(BUILD)/pdn.hash: $(pdn_files)
 $(BUILD)/place.hash: $(place_files)
+$(BUILD)/cts.hash: $(cts_files)
+$(BUILD)/grt.hash: $(grt_files)
 
 # Synthesis through ORFS
 $(BUILD)/1_synth.odb: $(BUILD)/synth.hash
@@ -93,6 +108,12 @@ $(BUILD)/2_3_pdn.odb: $(BUILD)/pdn.hash
 
 $(BUILD)/3_place.odb: $(BUILD)/place.hash
 	$(call run_stage,place)
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.hash
+	$(call run_stage,cts)
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/grt.hash
+	$(call run_stage,grt)
 
 # Floorplan and scan targets on the placed design
 CHECK_ODB = $(BUILD)/3_place.odb

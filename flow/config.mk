@@ -74,3 +74,39 @@ export PLACE_DENSITY = 0.60
 export TIE_FANOUT = 8
 export GPL_TIMING_DRIVEN = 1
 export BUFFER_GAIN = 4
+
+# Clock tree
+# The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold
+# at most 8 sinks.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUF_DISTANCE = 150
+export CTS_ROOT_BUFFER = sg13g2_buf_16
+export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export TRUNK_BUFFER = sg13g2_buf_16
+export CLOCK_PAD_BUFFER = sg13g2_buf_4
+export CLOCK_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
+export CLOCK_BALANCE_TOLERANCE = 0.05
+export SRAM_CLOCK_LEAD = 1.0
+export SRAM_BRANCH_BUFFER = sg13g2_buf_8
+export SRAM_BRANCH_SPACING = 600
+export SETUP_MARGIN = 0.05
+export HOLD_MARGIN = 0.05
+
+# Clock report
+# Registers on these ports' paths are held near the clock's mean arrival.
+export STREAM_PORTS = pix_* det_*
+export CLOCK_SLEW_LIMIT = 0.150
+export CLOCK_MAX_FANOUT = 8
+export CLOCK_SPLIT_BUFFER = sg13g2_buf_4
+export CLOCK_GROUP_SIZE = 4
+export CLOCK_GROUP_SPAN = 60
+
+# Global routing
+# Metal2 and Metal3 keep a large share of their tracks free for pin access
+# and the detailed router, while the upper layers carry the long wires.
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export GRT_CONGESTION_ITERATIONS = 50
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_MARGIN = 10
+export GRT_ANTENNA_ITERATIONS = 5

@@ -1,0 +1,626 @@
+# Clock tree
+
+source [file join [file dirname [info script]] common.tcl]
+open_stage [file join $::env(STAGE_DIR) 3_place.odb]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set reports [file join $::env(STAGE_DIR) reports]
+file mkdir $reports
+set_dont_use $::env(DONT_USE_CELLS)
+set gate_cell $::env(CLOCK_GATE_CELL)
+
+# Soften the channel blockages
+foreach blockage [$block getBlockages] {
+    $blockage setSoft
+}
+
+proc add_buffer {master name input x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$inst findITerm X] connect $output
+    return $output
+}
+
+proc sta_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc arrival {iterm} {
+    return [get_property [sta_pin $iterm] arrival_max_rise]
+}
+
+proc centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# A point beside a pin, outside the halo where it is a macro's
+proc outside {iterm} {
+    lassign [centre $iterm] x y
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+        return [list $x $y]
+    }
+    set clear [expr {$::env(MACRO_HALO) + 5}]
+    switch [pin_edge $inst] {
+        south {return [list $x [expr {$y - $clear}]]}
+        north {return [list $x [expr {$y + $clear}]]}
+        east {return [list [expr {$x + $clear}] $y]}
+        west {return [list [expr {$x - $clear}] $y]}
+    }
+}
+
+# Find the macros
+set strips {}
+set luma ""
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {[$inst getOrient] in {R90 R270 MXR90 MYR90}} {
+        lappend strips $inst
+    } else {
+        set luma $inst
+    }
+}
+set strips_and_luma [concat $strips [expr {$luma eq "" ? {} : [list $luma]}]]
+
+# The tie cell behind a net, through any buffers on the way
+proc tie_level {net} {
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set master [[$driver getInst] getMaster]
+        switch -glob [$master getName] {
+            sg13g2_tiehi {return hi}
+            sg13g2_tielo {return lo}
+            sg13g2_buf_* {set net [[[$driver getInst] findITerm A] getNet]}
+            default {return ""}
+        }
+    }
+    return ""
+}
+
+# Tie the SRAM inputs locally
+# Placement shares tie cells between pins up to hundreds of microns apart,
+# and repair buffers those nets, which leaves slow edges at SRAM inputs.
+# Every tied SRAM input gets a tie cell beside its macro instead, shared
+# by at most TIE_FANOUT neighbouring pins.
+set tie_cells [dict create hi [list sg13g2_tiehi L_HI] lo [list sg13g2_tielo L_LO]]
+set retied 0
+set old_nets {}
+foreach macro $strips_and_luma {
+    set tied [dict create hi {} lo {}]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set level [tie_level $net]
+        if {$level ne ""} {
+            dict lappend tied $level $iterm
+        }
+    }
+    set axis [expr {[pin_edge $macro] in {east west} ? 1 : 0}]
+    dict for {level pins} $tied {
+        set pins [lsort -command [list apply {{axis a b} {
+            set pa [lindex [centre $a] $axis]
+            set pb [lindex [centre $b] $axis]
+            expr {$pa < $pb ? -1 : $pa > $pb ? 1 : 0}
+        }} $axis] $pins]
+        lassign [dict get $tie_cells $level] cell port
+        for {set first 0} {$first < [llength $pins]} {incr first $::env(TIE_FANOUT)} {
+            set group [lrange $pins $first [expr {$first + $::env(TIE_FANOUT) - 1}]]
+            lassign [outside [lindex $group [expr {[llength $group] / 2}]]] x y
+            set name [format "tie_%s_%d" [lindex [split [$macro getName] ./] 0] $retied]
+            set tie [odb::dbInst_create $block [$db findMaster $cell] $name]
+            $tie setLocation [dbu $x] [dbu $y]
+            $tie setPlacementStatus PLACED
+            set net [odb::dbNet_create $block $name]
+            [$tie findITerm $port] connect $net
+            foreach iterm $group {
+                lappend old_nets [[$iterm getNet] getName]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr retied
+        }
+    }
+}
+foreach name [lsort -unique $old_nets] {
+    if {[set net [$block findNet $name]] ne "NULL"} {
+        remove_idle_driver $net
+    }
+}
+puts "Tied the SRAM inputs with $retied local tie cells"
+
+read_constraints
+
+# Free the SRAM clock pins
+# The tree builder would put the SRAMs on one macro tree balanced against
+# the registers. They get their own branch from the trunk once the register
+# tree stands.
+set core_net [[$block findBTerm clk_core] getNet]
+set sram_pins {}
+foreach iterm [$core_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend sram_pins $iterm
+    }
+}
+foreach iterm $sram_pins {
+    $iterm disconnect
+}
+puts "Freed [llength $sram_pins] SRAM clock pins"
+
+# Find ch2, the comb and the logic band
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set core [$block getCoreArea]
+set strips [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $strips]
+set channels {}
+set previous [microns [$core xMin]]
+foreach strip $strips {
+    set left [microns [[$strip getBBox] xMin]]
+    if {$left - $previous > 2 * $::env(MACRO_HALO) + 1} {
+        lappend channels [list $previous $left]
+    }
+    set previous [microns [[$strip getBBox] xMax]]
+}
+if {[microns [$core xMax]] - $previous > 2 * $::env(MACRO_HALO) + 1} {
+    lappend channels [list $previous [microns [$core xMax]]]
+}
+set trunk_channel -1
+foreach edges $channels index [lsearch -all $channels *] {
+    if {$pin_x > [lindex $edges 0] && $pin_x < [lindex $edges 1]} {
+        set trunk_channel $index
+    }
+}
+if {$trunk_channel < 0} {
+    error "clk_core at x $pin_x is not at the mouth of a channel"
+}
+set trunk_x [expr {([lindex $channels $trunk_channel 0] + [lindex $channels $trunk_channel 1]) / 2}]
+set comb_top [microns [[[lindex $strips 0] getBBox] yMax]]
+set band_top [expr {$luma eq "" ? [microns [$core yMax]] : [microns [[$luma getBBox] yMin]]}]
+set band_centre [expr {($comb_top + $band_top) / 2}]
+set sram_row 0.0
+set strip_pins 0
+foreach iterm $sram_pins {
+    if {[$iterm getInst] in $strips} {
+        set sram_row [expr {$sram_row + [lindex [centre $iterm] 1]}]
+        incr strip_pins
+    }
+}
+set sram_row [expr {$sram_row / $strip_pins}]
+puts [format "Trunk at x %.1f: SRAM row %.1f, comb top %.1f, band centre %.1f" $trunk_x $sram_row $comb_top $band_centre]
+
+# Build the trunk up ch2
+# Its second buffer sits on the row of the strips' clock pins, where the
+# SRAM branch leaves it.
+set trunk_levels [list [expr {[microns [$core yMin]] + 5}] $sram_row $comb_top $band_centre]
+set sinks [$core_net getITerms]
+set net $core_net
+set trunk_nets {}
+foreach y $trunk_levels index [lsearch -all $trunk_levels *] {
+    set net [add_buffer $::env(TRUNK_BUFFER) clock_trunk_$index $net $trunk_x $y]
+    lappend trunk_nets $net
+}
+foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+}
+set tap $net
+
+# Split registers from gates
+# Where a net clocks both gates and registers, the registers move behind a
+# buffer of their own, so that every branch below a net starts at one pin
+# and can be delayed as a whole.
+set parents [list $tap [[$block findBTerm clk_pix] getNet]]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $gate_cell} {
+        lappend parents [[$inst findITerm GCLK] getNet]
+    }
+}
+set branch_buffers {}
+set tree_nets {}
+foreach net $parents {
+    set gates 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master getName] eq $gate_cell} {
+            incr gates
+        } elseif {[$master isSequential]} {
+            lappend registers $iterm
+        }
+    }
+    lappend tree_nets $net
+    if {$gates == 0 || [llength $registers] == 0} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $registers {
+        lassign [centre $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set name clock_registers_[llength $branch_buffers]
+    set branch [add_buffer $::env(TRUNK_BUFFER) $name $net \
+        [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]]
+    foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    lappend branch_buffers [$block findInst $name]
+    lappend tree_nets $branch
+}
+puts "Moved the registers of [llength $branch_buffers] mixed nets behind their own buffer"
+
+# Build the trees
+# Only the listed nets get a tree, so the trunk stays as it is. The tree
+# builder does not balance one listed net against another; that is done
+# below. Names go as one string, since list quoting hides the escaped
+# brackets from the lookup.
+set tree_names [join [lmap net $tree_nets {$net getName}] " "]
+clock_tree_synthesis -clk_nets $tree_names -sink_clustering_enable \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+    -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+    -repair_clock_nets
+
+# Legalize the tree
+# The tree builder moves each clock gate to the middle of its registers,
+# which can lie inside a macro, so legalize before measuring any delay.
+detailed_placement
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# Clock pins of the registers and branches below a net
+proc below {net registers_only} {
+    global gate_cell branch_buffers
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set is_branch [expr {[$master getName] eq $gate_cell || $inst in $branch_buffers}]
+        if {$is_branch && !$registers_only} {
+            lappend found $iterm
+        } elseif {[$master isSequential] && !$is_branch} {
+            if {$registers_only} {
+                lappend found $iterm
+            }
+        } elseif {[set output [branch_output $iterm]] ni {"" NULL}} {
+            set found [concat $found [below $output $registers_only]]
+        }
+    }
+    return $found
+}
+
+proc branch_output {iterm} {
+    foreach output [[$iterm getInst] getITerms] {
+        if {[[$output getMTerm] getIoType] eq "OUTPUT"} {
+            return [$output getNet]
+        }
+    }
+    return ""
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach iterm $pins {
+        set sum [expr {$sum + [arrival $iterm]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Nets of the tree below a net, down to the registers
+proc clock_nets {net} {
+    set found [list $net]
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && [$master getName] ne $::gate_cell} {
+            continue
+        }
+        if {[set output [branch_output $iterm]] ni {"" NULL}} {
+            set found [concat $found [clock_nets $output]]
+        }
+    }
+    return $found
+}
+
+# Cut a set of pins in halves along their longer side until each part is
+# small and close
+proc groups {pins} {
+    set xs [lmap iterm $pins {lindex [centre $iterm] 0}]
+    set ys [lmap iterm $pins {lindex [centre $iterm] 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $pins] <= $::env(CLOCK_GROUP_SIZE) && max($width, $height) <= $::env(CLOCK_GROUP_SPAN)} {
+        return [list $pins]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -command [list apply {{axis a b} {
+        set pa [lindex [centre $a] $axis]
+        set pb [lindex [centre $b] $axis]
+        expr {$pa < $pb ? -1 : $pa > $pb ? 1 : 0}
+    }} $axis] $pins]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [groups [lrange $sorted 0 [expr {$half - 1}]]] [groups [lrange $sorted $half end]]]
+}
+
+proc split_net {net} {
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+            lappend loads $iterm
+            set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+        }
+    }
+    if {[llength $loads] <= $::env(CLOCK_MAX_FANOUT) && $worst <= $::env(CLOCK_SLEW_LIMIT)} {
+        return 0
+    }
+    set parts [groups $loads]
+    if {[llength $parts] < 2} {
+        return 0
+    }
+    foreach part $parts {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $part {
+            lassign [centre $iterm] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set pins [lmap iterm $part {sta_pin $iterm}]
+        insert_buffer -buffer_cell $::env(CLOCK_SPLIT_BUFFER) -net [get_nets -of_objects [lindex $pins 0]] \
+            -load_pins $pins -location [list [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]] \
+            -buffer_name clock_split -net_name clock_split
+    }
+    return [llength $parts]
+}
+
+# Split crowded or slow clock nets
+# The tree builder leaves some nets with more than 8 loads, and some leaves
+# whose registers lie far apart with a slow edge. Their loads are grouped by
+# place, and each group gets a buffer of its own.
+set split 0
+set added 0
+foreach root [list $tap [[$block findBTerm clk_pix] getNet]] {
+    foreach net [clock_nets $root] {
+        set parts [split_net $net]
+        if {$parts} {
+            incr split
+            incr added $parts
+        }
+    }
+}
+puts "Split $split clock nets with $added buffers"
+
+# Delay a clock pin to a target arrival
+# A buffer next to the pin keeps its edge sharp, and delay cells go in
+# front of that buffer. Each cell's delay is first taken as its slow-corner
+# delay into a buffer, then as measured.
+set delay_estimate {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.36 sg13g2_dlygate4sd1_1 0.27
+    sg13g2_buf_1 0.10 sg13g2_buf_2 0.10 sg13g2_buf_4 0.12}
+set padding_cells 0
+proc pad_pin {iterm target} {
+    global delay_estimate padding_cells
+    set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+    set pin [sta_pin $iterm]
+    lassign [outside $iterm] x y
+    set head $pin
+    set before [get_property $pin arrival_max_rise]
+    if {$target - $before < $tolerance} {
+        return 0
+    }
+    set cells [concat [list $::env(CLOCK_PAD_BUFFER)] $::env(CLOCK_DELAY_CELLS)]
+    while {1} {
+        set now [get_property $pin arrival_max_rise]
+        set gap [expr {$target - $now}]
+        set choice ""
+        foreach cell $cells {
+            if {[dict get $delay_estimate $cell] <= $gap + $tolerance / 2} {
+                set choice $cell
+                break
+            }
+        }
+        if {$choice eq ""} {
+            break
+        }
+        set inst [insert_buffer -buffer_cell $choice -load_pins $head -location [list $x $y] \
+            -buffer_name clock_delay -net_name clock_delay]
+        incr padding_cells
+        dict set delay_estimate $choice [expr {[get_property $pin arrival_max_rise] - $now}]
+        if {$head eq $pin} {
+            set head [get_pins [get_full_name $inst]/A]
+            set cells $::env(CLOCK_DELAY_CELLS)
+        }
+    }
+    return [expr {[get_property $pin arrival_max_rise] - $before}]
+}
+
+# Balance the branches below a net, deepest nets first
+# Each branch is delayed until the mean arrival of its registers meets that
+# of the latest branch beside it.
+proc balance {net} {
+    set branches [below $net 0]
+    foreach iterm $branches {
+        balance [branch_output $iterm]
+    }
+    if {[llength $branches] < 2} {
+        return
+    }
+    set completions {}
+    foreach iterm $branches {
+        lappend completions [mean_arrival [below [branch_output $iterm] 1]]
+    }
+    set latest [tcl::mathfunc::max {*}$completions]
+    foreach iterm $branches completion $completions {
+        pad_pin $iterm [expr {[arrival $iterm] + $latest - $completion}]
+    }
+}
+
+proc register_spread {net} {
+    set arrivals [lmap iterm [below $net 1] {arrival $iterm}]
+    set arrivals [lsort -real $arrivals]
+    set sum [tcl::mathop::+ {*}$arrivals]
+    return [format "%d registers from %.3f to %.3f ns, mean %.3f ns" [llength $arrivals] \
+        [lindex $arrivals 0] [lindex $arrivals end] [expr {$sum / [llength $arrivals]}]]
+}
+
+# Balance twice, estimating the changed nets afresh after each pass, since
+# the resizer leaves the nets that lose a load with their old parasitics.
+foreach root [list $tap [[$block findBTerm clk_pix] getNet]] {
+    puts "Before balancing [$root getName]: [register_spread $root]"
+    balance $root
+    estimate_parasitics -placement
+    balance $root
+    estimate_parasitics -placement
+    puts "After balancing [$root getName]: [register_spread $root]"
+}
+puts "Balancing added $padding_cells cells"
+
+# Run buffers from a net to a point, one every SRAM_BRANCH_SPACING along
+# the way, first horizontally and then vertically
+proc reach {net from to name} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set steps [expr {max(1, int(ceil($length / $::env(SRAM_BRANCH_SPACING))))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+        set along [expr {$length * $step / $steps}]
+        set run [expr {min($along, abs($x1 - $x0))}]
+        set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $run}]
+        set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $run)}]
+        set net [add_buffer $::env(SRAM_BRANCH_BUFFER) ${name}_$step $net $x $y]
+    }
+    return $net
+}
+
+# Give the SRAMs their early branch
+# The branch leaves the trunk on the row of the strips' clock pins and runs
+# along it from channel to channel on Metal5. LUMA is reached from the top
+# of the trunk. Every SRAM pin is then delayed to lead the registers' mean
+# arrival by SRAM_CLOCK_LEAD, which gives the read path its margin and
+# covers the macros' address and data hold.
+set pin_channels {}
+set used {}
+foreach iterm $sram_pins {
+    lassign [centre $iterm] x y
+    set found -1
+    foreach edges $channels index [lsearch -all $channels *] {
+        if {$x >= [lindex $edges 0] - 1 && $x <= [lindex $edges 1] + 1} {
+            set found $index
+        }
+    }
+    if {[$iterm getInst] ni $strips} {
+        set found -1
+    }
+    dict set pin_channels $iterm $found
+    if {$found >= 0} {
+        lappend used $found
+    }
+}
+
+set channel_nets [dict create $trunk_channel [lindex $trunk_nets 1]]
+set west [tcl::mathfunc::min $trunk_channel {*}$used]
+set east [tcl::mathfunc::max $trunk_channel {*}$used]
+for {set index [expr {$trunk_channel - 1}]} {$index >= $west} {incr index -1} {
+    set from [dict get $channel_nets [expr {$index + 1}]]
+    dict set channel_nets $index [add_buffer $::env(SRAM_BRANCH_BUFFER) clock_sram_$index $from \
+        [expr {([lindex $channels $index 0] + [lindex $channels $index 1]) / 2}] $sram_row]
+}
+for {set index [expr {$trunk_channel + 1}]} {$index <= $east} {incr index} {
+    set from [dict get $channel_nets [expr {$index - 1}]]
+    dict set channel_nets $index [add_buffer $::env(SRAM_BRANCH_BUFFER) clock_sram_$index $from \
+        [expr {([lindex $channels $index 0] + [lindex $channels $index 1]) / 2}] $sram_row]
+}
+dict set channel_nets $trunk_channel [add_buffer $::env(SRAM_BRANCH_BUFFER) clock_sram_$trunk_channel \
+    [lindex $trunk_nets 1] $trunk_x $sram_row]
+
+foreach iterm $sram_pins {
+    set channel [dict get $pin_channels $iterm]
+    if {$channel >= 0} {
+        $iterm connect [dict get $channel_nets $channel]
+    } else {
+        set name clock_sram_[lindex [split [[$iterm getInst] getName] ./] 0]
+        $iterm connect [reach $tap [list $trunk_x $band_centre] [outside $iterm] $name]
+    }
+}
+
+# Measure the register mean only now, since the branch loads the trunk
+estimate_parasitics -placement
+set register_mean [mean_arrival [below $tap 1]]
+set sram_target [expr {$register_mean - $::env(SRAM_CLOCK_LEAD)}]
+puts [format "Register mean %.3f ns, SRAM clock target %.3f ns" $register_mean $sram_target]
+foreach iterm $sram_pins {
+    pad_pin $iterm $sram_target
+}
+estimate_parasitics -placement
+foreach iterm $sram_pins {
+    puts [format "%-8s clock at %.3f ns, %.3f ns ahead of the registers" \
+        [lindex [split [[$iterm getInst] getName] ./] 0] [arrival $iterm] [expr {$register_mean - [arrival $iterm]}]]
+}
+puts "Clock padding: $padding_cells cells"
+
+# Legalize the tree
+detailed_placement
+global_connect
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+
+# Repair setup and hold at both corners
+# Hold buffers in front of SRAM inputs can break the macros' slew limit,
+# so repair slew once more after them.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_design
+
+# Legalize again
+foreach blockage [$block getBlockages] {
+    $blockage setSoft
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+report_design_area
+
+# Report timing at both corners
+estimate_parasitics -placement
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout input_pin} -digits 3 > [file join $reports 4_cts_setup.rpt]
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout input_pin} -digits 3 > [file join $reports 4_cts_hold.rpt]
+foreach corner $::env(CORNERS) {
+    puts "Worst slack at the $corner corner"
+    report_checks -path_delay max -scenes $corner -format slack_only
+    report_checks -path_delay min -scenes $corner -format slack_only
+}
+report_tns -max -digits 3
+report_tns -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage [file join $::env(STAGE_DIR) 4_cts.odb]
