@@ -66,6 +66,21 @@ yet.
      - 0.642
      - 55.1%
 
+   * - grt-1
+     - ef6f888
+     - global route
+     - +3.09
+     - 0
+     - -0.23 (fast), TNS -2.68
+     - 0
+     - not run
+     - not read
+     - 1.911 with macros
+     - 59%
+
+Row grt-1 has propagated clocks and global-route parasitics, after repair at
+both corners.
+
 The records below cover the runs that decided something.
 
 .. toctree::
@@ -74,3 +89,4 @@ The records below cover the runs that decided something.
    sizing
    placement
    mutants_netlist
+   power
