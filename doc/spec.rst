@@ -434,3 +434,98 @@ The workload run of the testbench prints ``FIGURE window_cycles N``, the cycles 
 which the lane array holds a group divided by the window positions decided (goal:
 at most 77), and ``FIGURE pixel_stall_cycles N``, the ``clk_pix`` cycles inside
 frames with ``pix_tvalid`` high and ``pix_tready`` low (goal: zero).
+
+Floorplan
+---------
+
+Utilization counts standard cells (tree and repair buffers included, fill
+excluded) plus macros over the core. The eight macros take 1.144 mm2: seven
+512x64 strips of 784.48 x 191.34 um and LUMA, 784.48 x 118.78 um. The floorplan
+stage sizes the core from the synthesized netlist:
+
+.. code-block:: text
+
+   cells after scan and ties x 1.2 (tree and repair) + 1.144 mm2 of macros
+   core area = that sum / 0.56, at 1.3:1
+
+For the first full synthesis this gave a core of 2,051 x 1,580 um (3.241 mm2)
+inside a die of 2,101 x 1,633 um. The outline is fixed from the cell area
+measured at RTL freeze.
+
+The SRAMs block Metal1 to Metal4 and have every pin on one long edge, and Metal5
+runs horizontally, so a strip laid flat would be a wall that no signal crosses.
+The seven strips therefore stand rotated, 784.48 um tall, in a comb along the
+south edge, with their pins facing each other across shared vertical channels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From west to east
+     - Pins facing it
+   * - West edge
+     - back of PSUM
+   * - ch1
+     - PSUM, DCTACC
+   * - ch2
+     - COEF0, COEF1
+   * - ch3
+     - TREE0, TREE1
+   * - ch4 (east edge)
+     - TREE2
+
+DCTACC and COEF0, COEF1 and TREE0, and TREE1 and TREE2 stand back to back with a
+10 um gap. The comb needs ``7 x 191.34 + 3 x 10 + 3 x 130 + 80 = 1,839`` um at the
+least, and the spare width of the core is spread over the channels (188 um for
+ch1 to ch3 and 117 um for ch4 in the first floorplan). LUMA lies unrotated in the
+north-west corner with its pins facing south, above the front end. Every macro
+has a 10 um halo, and a 40% partial blockage over each channel keeps the placer
+to the capture flops and input registers there. The logic band above the comb,
+about 700 um tall, holds the front end in the west next to the ``pix_*`` pins,
+``band_fetch`` and the lanes in the middle, and ``det_output`` at the north edge.
+
+The power grid has Metal1 rails, horizontal Metal5 straps (2.2 um every 75.6 um)
+and vertical TopMetal1 straps (2.2 um every 50.4 um), which are the block's VDD
+and VSS pins. The strips' supply pins (VDD!, VDDARRAY!, VSS!) lie on Metal4 and
+are reached from TopMetal1 by stacked vias, with no Metal5 over the strips, so
+signals cross the comb on Metal5. Nothing is drawn on TopMetal2.
+
+Clocking
+--------
+
+``clk_core`` enters at the mouth of ch2. Its trunk runs up ch2 into the logic
+band, and the register tree hangs below it. The SRAM clock pins are taken from
+the trunk about 1 ns ahead of the registers' mean arrival. The read path then
+has about 2 ns of margin (clock-to-DOUT is at most 6.77 ns at the slow corner),
+and the macros' address and data hold of up to 1.05 ns is covered by the
+registers' later launch. ``clk_pix`` enters at the mouth of ch1 and clocks only the
+FIFO's write side and the ``pix_tready`` logic near the west pins.
+
+At least 90% of the flops sit behind clock gates (``sg13g2_slgcp_1``). Each unit
+and each lane has a coarse gate whose enable is a flop computed a cycle ahead,
+because lane and frame status arrive late in the cycle and the gate sees an
+earlier clock than the registers. Synthesis adds gates on register banks below
+them. The gates' test enable is ``scan_en``.
+
+The kit's fanout limit of 8 holds on clock nets too. Port registers sit within
+the sign-off tool's window around the mean arrival, so the port budgets count
+from that mean.
+
+Power
+-----
+
+The targets are standard-cell power of at most 15% of full load when idle, and
+at most 40% at a quarter of the frame rate. They are measured on the netlist
+with the activity of the testbench's ``idle``, ``quarter`` and ``workload`` runs.
+At idle every coarse gate is closed, so only the clock trunk up to the gates,
+the gate-enable flops and the synchronizers keep toggling. Static IR drop must
+stay within 3% of each rail.
+
+Test
+----
+
+Scan uses eight chains stitched by location after placement. Chain 0 holds the
+230 ``clk_pix`` flops alone, and chains 1 to 7 share the ``clk_core`` flops,
+balanced within 10%. ``scan_en`` shifts the chains and opens every clock gate.
+``test_mode`` bypasses the two ``reset_sync`` instances, so the reset ports reach
+every flop directly. No chain ends on the first stage of a synchronizer. In
+functional mode ``scan_out`` is held low.
