@@ -19,6 +19,9 @@ set spef [string map [list CORNER $corner] [expr {[info exists ::env(CLOCK_SPEF)
 if {$spef ne "" && [file exists $spef]} {
     puts "Reading $spef"
     read_spef $spef
+} elseif {[grt::have_routes]} {
+    puts "No extracted parasitics, estimating from the global routes"
+    estimate_parasitics -global_routing
 } else {
     puts "No extracted parasitics, estimating from placement"
     estimate_parasitics -placement

@@ -101,11 +101,13 @@ export CLOCK_MAX_FANOUT = 8
 export CLOCK_SPLIT_BUFFER = sg13g2_buf_4
 export CLOCK_GROUP_SIZE = 4
 export CLOCK_GROUP_SPAN = 60
+export CLOCK_LEAF_SPAN = 300
 
 # Global routing
-# Metal2 and Metal3 keep a large share of their tracks free for pin access
-# and the detailed router, while the upper layers carry the long wires.
-export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+# The channels carry every SRAM signal on Metal2 to Metal4, and the usual
+# 0.65 on Metal2 sent cross-channel nets around the comb (108 nets, clock
+# leaves 1 ns late). Lower adjustments halved that.
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1
 export GRT_CONGESTION_ITERATIONS = 50
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 10

@@ -370,13 +370,19 @@ proc groups {pins} {
 proc split_net {net} {
     set loads {}
     set worst 0.0
+    set registers 0
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
             lappend loads $iterm
             set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+            incr registers [[[$iterm getInst] getMaster] isSequential]
         }
     }
-    if {[llength $loads] <= $::env(CLOCK_MAX_FANOUT) && $worst <= $::env(CLOCK_SLEW_LIMIT)} {
+    set xs [lmap iterm $loads {lindex [centre $iterm] 0}]
+    set ys [lmap iterm $loads {lindex [centre $iterm] 1}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set wide [expr {$registers > 0 && $span > $::env(CLOCK_LEAF_SPAN)}]
+    if {[llength $loads] <= $::env(CLOCK_MAX_FANOUT) && $worst <= $::env(CLOCK_SLEW_LIMIT) && !$wide} {
         return 0
     }
     set parts [groups $loads]
@@ -399,10 +405,11 @@ proc split_net {net} {
     return [llength $parts]
 }
 
-# Split crowded or slow clock nets
+# Split crowded, slow or wide clock nets
 # The tree builder leaves some nets with more than 8 loads, and some leaves
-# whose registers lie far apart with a slow edge. Their loads are grouped by
-# place, and each group gets a buffer of its own.
+# with registers in two channels. Global routing takes such a leaf around
+# the comb, which gave 1.6 ns edges at the far register. Their loads are
+# grouped by place, and each group gets a buffer of its own.
 set split 0
 set added 0
 foreach root [list $tap [[$block findBTerm clk_pix] getNet]] {
