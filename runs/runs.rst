@@ -66,20 +66,33 @@ yet.
      - 0.642
      - 55.1%
 
-   * - grt-1
-     - ef6f888
-     - global route
-     - +3.09
+   * - cts-7
+     - dfa1708
+     - clock tree
+     - +1.02
      - 0
-     - -0.23 (fast), TNS -2.68
-     - 0
+     - +0.03 (slow), +0.04 (fast)
+     - not run
      - not run
      - not read
-     - 1.911 with macros
+     - 1.90 with macros
+     - 58.7%
+   * - grt-3
+     - dfa1708
+     - global route
+     - +0.27
+     - 0
+     - -0.11 (fast), TNS -2.57
+     - 0
+     - not run
+     - 34,994
+     - 1.914 with macros
      - 59%
 
-Row grt-1 has propagated clocks and global-route parasitics, after repair at
-both corners.
+Rows cts-7 and grt-3 have propagated clocks, after repair at both corners,
+with placement and global-route parasitics. The global-route stage was still
+being changed when they ran (layer adjustments and clock-leaf splitting), so
+``make grt`` at the commit named can differ from grt-3 in detail.
 
 The records below cover the runs that decided something.
 
