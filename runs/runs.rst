@@ -103,3 +103,4 @@ The records below cover the runs that decided something.
    placement
    mutants_netlist
    power
+   clock_tree
