@@ -65,8 +65,16 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 settle
 
+estimate_parasitics -global_routing
+report_slack "Slack after timing repair"
+
 # Repair antennas
-repair_antennas $::env(ANTENNA_CELL) -iterations $::env(GRT_ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+# Diodes only, since jumpers move long nets to other layers after timing
+# repair has seen them. This comes last, because the resizer's parasitics
+# are inconsistent after it (EST-0104). The hold that the diodes cost on
+# clock leaves is repaired on the routed design.
+repair_antennas $::env(ANTENNA_CELL) -iterations $::env(GRT_ANTENNA_ITERATIONS) \
+    -ratio_margin $::env(ANTENNA_MARGIN) -diode_only
 check_placement -verbose
 check_antennas -report_file [file join $reports 5_1_antennas.rpt]
 global_connect
