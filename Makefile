@@ -26,6 +26,10 @@ pdn: $(BUILD)/2_3_pdn.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 
 # Stage inputs
 # A stage reruns when the content of its files or the values of its
@@ -58,9 +62,20 @@ grt_files = $(BUILD)/4_cts.odb $(SDC_FILE) flow/common.tcl flow/grt.tcl
 grt_settings = MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS GRT_CONGESTION_ITERATIONS SETUP_MARGIN HOLD_MARGIN \
     ANTENNA_CELL ANTENNA_MARGIN GRT_ANTENNA_ITERATIONS
 
+drt_files = $(BUILD)/5_1_grt.odb $(SDC_FILE) flow/common.tcl flow/drt.tcl
+drt_settings = MIN_ROUTING_LAYER MAX_ROUTING_LAYER DRT_END_ITERATION DRT_ANTENNA_ITERATIONS ANTENNA_CELL ANTENNA_MARGIN
+
+eco_files = $(BUILD)/5_2_route.odb $(foreach corner,$(CORNERS),$(BUILD)/5_2_route_$(corner).spef) $(SDC_FILE) \
+    flow/common.tcl flow/eco.tcl
+eco_settings = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_BUFFER ECO_MACRO_SLEW ECO_CROSSING DRT_END_ITERATION DRT_ANTENNA_ITERATIONS \
+    ANTENNA_CELL ANTENNA_MARGIN
+
+finish_files = $(BUILD)/5_3_eco.odb flow/common.tcl flow/finish.tcl
+finish_settings = FILL_CELLS GDS_FILES GDS_EMPTY_CELLS
+
 define refresh_hash
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); $(foreach name,$(2),echo '$(name)=$($(name))';) } > $@.new
+	@{ sha256sum $(patsubst $(CURDIR)/%,%,$(1)); $(foreach name,$(2),echo '$(name)=$($(name))';) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
@@ -84,6 +99,9 @@ $(BUILD)/pdn.hash: $(pdn_files)
 $(BUILD)/place.hash: $(place_files)
 $(BUILD)/cts.hash: $(cts_files)
 $(BUILD)/grt.hash: $(grt_files)
+$(BUILD)/drt.hash: $(drt_files)
+$(BUILD)/eco.hash: $(eco_files)
+$(BUILD)/finish.hash: $(finish_files)
 
 # Synthesis through ORFS
 $(BUILD)/1_synth.odb: $(BUILD)/synth.hash
@@ -114,6 +132,68 @@ $(BUILD)/4_cts.odb: $(BUILD)/cts.hash
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/grt.hash
 	$(call run_stage,grt)
+
+$(BUILD)/5_2_route.odb: $(BUILD)/drt.hash
+	$(call run_stage,drt)
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/eco.hash
+	$(call run_stage,eco)
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds &: $(BUILD)/finish.hash
+	$(call run_stage,finish)
+
+# Parasitics, one SPEF a corner
+$(BUILD)/%_slow.spef $(BUILD)/%_typ.spef $(BUILD)/%_fast.spef &: $(BUILD)/%.odb flow/extract.tcl
+	@echo "Extracting $<"
+	EXTRACT_ODB=$(abspath $<) EXTRACT_PREFIX=$(abspath $(BUILD))/$* $(OPENROAD) flow/extract.tcl 2>&1 \
+	    | tee $(BUILD)/logs/extract_$*.log
+
+# Timing of the final design in every mode at both corners
+MODES = func shift
+FINAL_SPEFS = $(foreach corner,$(CORNERS) typ,$(BUILD)/6_final_$(corner).spef)
+
+.PHONY: timing clocks views signoff
+
+timing: $(BUILD)/6_final.odb $(FINAL_SPEFS) flow/timing_report.tcl
+	@for mode in $(MODES); do for corner in $(CORNERS); do \
+	    TIMING_ODB=$(abspath $(BUILD))/6_final.odb TIMING_SPEF=$(abspath $(BUILD))/6_final_CORNER.spef \
+	    TIMING_MODE=$$mode TIMING_CORNER=$$corner $(OPENROAD) flow/timing_report.tcl 2>&1 \
+	        | tee $(BUILD)/logs/timing_$${mode}_$$corner.log | grep -A1 "^Mode\|WNS" || exit 1; \
+	done; done
+
+# Clock skew and insertion delay at every corner
+clocks: $(BUILD)/6_final.odb $(FINAL_SPEFS) flow/clock_report.tcl
+	@for corner in $(CORNERS) typ; do \
+	    CLOCK_ODB=$(abspath $(BUILD))/6_final.odb CLOCK_SPEF=$(abspath $(BUILD))/6_final_CORNER.spef \
+	    CLOCK_CORNER=$$corner $(OPENROAD) flow/clock_report.tcl 2>&1 | grep -v "^\[" \
+	        | tee $(BUILD)/reports/clocks_$$corner.rpt || exit 1; \
+	done
+
+# Hand-off views, each corner in its own session
+VIEWS = $(BUILD)/views
+views: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(FINAL_SPEFS) flow/views.tcl
+	@mkdir -p $(VIEWS)
+	@for corner in $(CORNERS); do \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEWS)) $(OPENROAD) flow/views.tcl 2>&1 \
+	        | tee $(BUILD)/logs/views_$$corner.log | grep "^Wrote\|^Copied\|rror" || exit 1; \
+	done
+	@ls -l $(VIEWS)
+
+# Sign-off from a clean build
+# Build everything first, then judge it and say where each result lies.
+FINAL_CHECKS = OWN_ODB=$(BUILD)/6_final.odb OWN_SPEF=$(BUILD)/6_final_typ.spef
+
+signoff: views timing clocks
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks $(FINAL_CHECKS) || status=1; \
+	signoff run signoff/pde.toml -j $(NUM_CORES) || status=1; \
+	echo "Sign-off report:      build/signoff/pde/report.json"; \
+	echo "Hand-off views:       $(VIEWS)"; \
+	echo "Timing reports:       $(BUILD)/reports/timing_*.rpt"; \
+	echo "Clock reports:        $(BUILD)/reports/clocks_*.rpt"; \
+	echo "Layout picture:       $(BUILD)/reports/6_final.png"; \
+	echo "Own checks:           build/own/logs"; \
+	exit $$status
 
 # Floorplan and scan targets on the placed design
 CHECK_ODB = $(BUILD)/3_place.odb

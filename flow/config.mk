@@ -112,3 +112,28 @@ export GRT_CONGESTION_ITERATIONS = 50
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 10
 export GRT_ANTENNA_ITERATIONS = 5
+
+# Detailed routing
+export DRT_END_ITERATION = 64
+export DRT_ANTENNA_ITERATIONS = 3
+
+# Extraction
+# The kit's extraction rules are nominal. Each corner scales the
+# capacitance by the spread of the kit's other rule sets.
+export RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+export RCX_CAPACITANCE_SCALE = slow 1.12 typ 1.0 fast 0.88
+
+# Timing ECO
+export ECO_SETUP_MARGIN = 0.02
+export ECO_HOLD_MARGIN = 0.05
+export ECO_SLEW_BUFFER = sg13g2_buf_8
+export ECO_MACRO_SLEW = 0.50
+export ECO_CROSSING = 150
+
+# Fill and GDS
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export GDS_EMPTY_CELLS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# Hand-off views
+export VIEW_PHYSICAL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

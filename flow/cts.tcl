@@ -20,7 +20,7 @@ proc add_buffer {master name input x y} {
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm X] connect $output
     return $output
@@ -123,7 +123,7 @@ foreach macro $strips_and_luma {
             set tie [odb::dbInst_create $block [$db findMaster $cell] $name]
             $tie setLocation [dbu $x] [dbu $y]
             $tie setPlacementStatus PLACED
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_net]
             [$tie findITerm $port] connect $net
             foreach iterm $group {
                 lappend old_nets [[$iterm getNet] getName]
@@ -201,9 +201,8 @@ set sram_row [expr {$sram_row / $strip_pins}]
 puts [format "Trunk at x %.1f: SRAM row %.1f, comb top %.1f, band centre %.1f" $trunk_x $sram_row $comb_top $band_centre]
 
 # Build the trunk up ch2
-# Its second buffer sits on the row of the strips' clock pins, where the
-# SRAM branch leaves it.
-set trunk_levels [list [expr {[microns [$core yMin]] + 5}] $sram_row $comb_top $band_centre]
+# Four buffers, about 400 um apart, reach the centre of the band.
+set trunk_levels [list [expr {[microns [$core yMin]] + 5}] [expr {([microns [$core yMin]] + $comb_top) / 2}] $comb_top $band_centre]
 set sinks [$core_net getITerms]
 set net $core_net
 set trunk_nets {}
@@ -378,15 +377,20 @@ proc split_net {net} {
             incr registers [[[$iterm getInst] getMaster] isSequential]
         }
     }
-    set xs [lmap iterm $loads {lindex [centre $iterm] 0}]
-    set ys [lmap iterm $loads {lindex [centre $iterm] 1}]
+    set ends $loads
+    if {[$net getFirstOutput] ne "NULL"} {
+        lappend ends [$net getFirstOutput]
+    }
+    set points [lmap iterm $ends {centre $iterm}]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set wide [expr {$registers > 0 && $span > $::env(CLOCK_LEAF_SPAN)}]
     if {[llength $loads] <= $::env(CLOCK_MAX_FANOUT) && $worst <= $::env(CLOCK_SLEW_LIMIT) && !$wide} {
         return 0
     }
     set parts [groups $loads]
-    if {[llength $parts] < 2} {
+    if {[llength $parts] < 2 && !$wide} {
         return 0
     }
     foreach part $parts {
@@ -398,18 +402,19 @@ proc split_net {net} {
             set sum_y [expr {$sum_y + $y}]
         }
         set pins [lmap iterm $part {sta_pin $iterm}]
-        insert_buffer -buffer_cell $::env(CLOCK_SPLIT_BUFFER) -net [get_nets -of_objects [lindex $pins 0]] \
+        set net_args [expr {[llength $pins] > 1 ? [list -net [get_nets -of_objects [lindex $pins 0]]] : {}}]
+        insert_buffer -buffer_cell $::env(CLOCK_SPLIT_BUFFER) {*}$net_args \
             -load_pins $pins -location [list [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]] \
-            -buffer_name clock_split -net_name clock_split
+            -buffer_name clock_split -net_name clock_split_net
     }
     return [llength $parts]
 }
 
 # Split crowded, slow or wide clock nets
 # The tree builder leaves some nets with more than 8 loads, and some leaves
-# with registers in two channels. Global routing takes such a leaf around
-# the comb, which gave 1.6 ns edges at the far register. Their loads are
-# grouped by place, and each group gets a buffer of its own.
+# whose registers sit in another channel than the leaf buffer. Routing takes
+# such a leaf around the comb, which gave 1.6 ns edges at the far register.
+# Their loads are grouped by place, and each group gets a buffer of its own.
 set split 0
 set added 0
 foreach root [list $tap [[$block findBTerm clk_pix] getNet]] {
@@ -455,7 +460,7 @@ proc pad_pin {iterm target} {
             break
         }
         set inst [insert_buffer -buffer_cell $choice -load_pins $head -location [list $x $y] \
-            -buffer_name clock_delay -net_name clock_delay]
+            -buffer_name clock_delay -net_name clock_delay_net]
         incr padding_cells
         dict set delay_estimate $choice [expr {[get_property $pin arrival_max_rise] - $now}]
         if {$head eq $pin} {
@@ -525,11 +530,14 @@ proc reach {net from to name} {
 }
 
 # Give the SRAMs their early branch
-# The branch leaves the trunk on the row of the strips' clock pins and runs
-# along it from channel to channel on Metal5. LUMA is reached from the top
-# of the trunk. Every SRAM pin is then delayed to lead the registers' mean
-# arrival by SRAM_CLOCK_LEAD, which gives the read path its margin and
-# covers the macros' address and data hold.
+# The branch leaves the trunk at the comb top, runs along the bottom of the
+# band to the top of each channel and down the channel to the row of the
+# strips' clock pins. It never crosses a strip, because the supply via
+# stacks from TopMetal1 to the strips' Metal4 pins leave almost no Metal5
+# track free across them. LUMA is reached from the top of the trunk. Every
+# SRAM pin is then delayed to lead the registers' mean arrival by
+# SRAM_CLOCK_LEAD, which gives the read path its margin and covers the
+# macros' address and data hold.
 set pin_channels {}
 set used {}
 foreach iterm $sram_pins {
@@ -549,21 +557,23 @@ foreach iterm $sram_pins {
     }
 }
 
-set channel_nets [dict create $trunk_channel [lindex $trunk_nets 1]]
+set spine_y [expr {$comb_top + $::env(MACRO_HALO) + 5}]
+set tops [dict create $trunk_channel [lindex $trunk_nets 2]]
 set west [tcl::mathfunc::min $trunk_channel {*}$used]
 set east [tcl::mathfunc::max $trunk_channel {*}$used]
-for {set index [expr {$trunk_channel - 1}]} {$index >= $west} {incr index -1} {
-    set from [dict get $channel_nets [expr {$index + 1}]]
-    dict set channel_nets $index [add_buffer $::env(SRAM_BRANCH_BUFFER) clock_sram_$index $from \
-        [expr {([lindex $channels $index 0] + [lindex $channels $index 1]) / 2}] $sram_row]
+foreach {first last step} [list [expr {$trunk_channel - 1}] $west -1 [expr {$trunk_channel + 1}] $east 1] {
+    for {set index $first} {$index * $step <= $last * $step} {incr index $step} {
+        set centre_x [expr {([lindex $channels $index 0] + [lindex $channels $index 1]) / 2}]
+        dict set tops $index [add_buffer $::env(SRAM_BRANCH_BUFFER) clock_sram_top_$index \
+            [dict get $tops [expr {$index - $step}]] $centre_x $spine_y]
+    }
 }
-for {set index [expr {$trunk_channel + 1}]} {$index <= $east} {incr index} {
-    set from [dict get $channel_nets [expr {$index - 1}]]
-    dict set channel_nets $index [add_buffer $::env(SRAM_BRANCH_BUFFER) clock_sram_$index $from \
-        [expr {([lindex $channels $index 0] + [lindex $channels $index 1]) / 2}] $sram_row]
+set channel_nets {}
+foreach index [lsort -unique $used] {
+    set centre_x [expr {([lindex $channels $index 0] + [lindex $channels $index 1]) / 2}]
+    dict set channel_nets $index [add_buffer $::env(SRAM_BRANCH_BUFFER) clock_sram_row_$index \
+        [dict get $tops $index] $centre_x $sram_row]
 }
-dict set channel_nets $trunk_channel [add_buffer $::env(SRAM_BRANCH_BUFFER) clock_sram_$trunk_channel \
-    [lindex $trunk_nets 1] $trunk_x $sram_row]
 
 foreach iterm $sram_pins {
     set channel [dict get $pin_channels $iterm]
