@@ -6,7 +6,8 @@ tested on its own. Every channel is a valid/ready pair unless stated, and a
 transfer happens on a ``clk_core`` edge where both are high. Every SRAM sits
 behind a wrapper that registers its inputs next to the macro and captures DOUT in
 a flop in the same cycle, so a read issued in cycle ``t`` returns data in cycle
-``t + 3``.
+``t + 3``. The wrapper's registers sit behind a clock gate that is open from a
+request until its data is captured, so an idle wrapper takes no clock.
 
 Top level
 ---------
@@ -28,6 +29,9 @@ Top level
    * - ``rst_n``
      - in
      - Core reset, which clears the request and capture flags (never the contents)
+   * - ``scan_en``
+     - in
+     - Test enable of the wrapper's clock gate
    * - ``req``
      - in
      - Access in this cycle

@@ -514,6 +514,7 @@ module pde #(
   sram_256x64 u_luma (
     .clk   (clk_core),
     .rst_n (core_rst_n),
+    .scan_en (scan_en),
     .req   (luma_req),
     .we    (luma_we),
     .addr  (luma_addr),
@@ -525,6 +526,7 @@ module pde #(
   sram_512x64 u_psum (
     .clk   (clk_core),
     .rst_n (core_rst_n),
+    .scan_en (scan_en),
     .req   (psum_req),
     .we    (psum_we),
     .addr  (psum_addr),
@@ -536,6 +538,7 @@ module pde #(
   sram_512x64 u_dctacc (
     .clk   (clk_core),
     .rst_n (core_rst_n),
+    .scan_en (scan_en),
     .req   (dctacc_req),
     .we    (dctacc_we),
     .addr  (dctacc_addr),
@@ -547,6 +550,7 @@ module pde #(
   sram_512x64 u_coef0 (
     .clk   (clk_core),
     .rst_n (core_rst_n),
+    .scan_en (scan_en),
     .req   (coef0_req),
     .we    (coef0_we),
     .addr  (coef0_addr),
@@ -558,6 +562,7 @@ module pde #(
   sram_512x64 u_coef1 (
     .clk   (clk_core),
     .rst_n (core_rst_n),
+    .scan_en (scan_en),
     .req   (coef1_req),
     .we    (coef1_we),
     .addr  (coef1_addr),
@@ -569,6 +574,7 @@ module pde #(
   sram_512x64 u_tree0 (
     .clk   (clk_core),
     .rst_n (core_rst_n),
+    .scan_en (scan_en),
     .req   (tree0_req),
     .we    (tree0_we),
     .addr  (tree0_addr),
@@ -580,6 +586,7 @@ module pde #(
   sram_512x64 u_tree1 (
     .clk   (clk_core),
     .rst_n (core_rst_n),
+    .scan_en (scan_en),
     .req   (tree1_req),
     .we    (tree1_we),
     .addr  (tree1_addr),
@@ -591,6 +598,7 @@ module pde #(
   sram_512x64 u_tree2 (
     .clk   (clk_core),
     .rst_n (core_rst_n),
+    .scan_en (scan_en),
     .req   (tree2_req),
     .we    (tree2_we),
     .addr  (tree2_addr),

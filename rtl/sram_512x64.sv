@@ -2,6 +2,7 @@
 module sram_512x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        req,
   input  logic        we,
   input  logic [8:0]  addr,
@@ -17,9 +18,23 @@ module sram_512x64 (
   logic [63:0] data_q;
   logic [63:0] mask_q;
   logic [63:0] dout;
+  logic        active;
+  logic        gated_clk;
+
+  // Clock the wrapper only around an access
+  // Every register here holds its value without a request, and the three
+  // flags fall back to zero within two cycles of the last one.
+  assign active = req | request_q | capture_q;
+
+  clock_gate u_gate (
+    .clk     (clk),
+    .en      (active),
+    .test_en (scan_en),
+    .gclk    (gated_clk)
+  );
 
   // Register the access next to the macro
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       request_q <= 1'b0;
       write_q <= 1'b0;
@@ -31,13 +46,13 @@ module sram_512x64 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (req) begin
       address_q <= addr;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (req & we) begin
       data_q <= wdata;
       mask_q <= wmask;
@@ -65,7 +80,7 @@ module sram_512x64 (
   );
 
   // Capture DOUT in the cycle after the read edge, since clock-to-DOUT fills that cycle
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (capture_q) begin
       rdata <= dout;
     end
