@@ -49,6 +49,19 @@ set_input_delay {*}$core_edge -min 0.0 [get_ports det_tready]
 set_output_delay {*}$core_edge -max 3.8 [get_ports {det_tdata* det_tlast det_tvalid}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {det_tdata* det_tlast det_tvalid}]
 
+# Scan ports in the flow
+# The flow loads only this file, so give repair the shift mode's hold
+# budget on the scan ports. It then buffers the first flop of each chain,
+# whose clock can arrive later than the mean edge that the tester follows.
+if {[info exists ::test_controls_free] && $::test_controls_free} {
+    set_input_delay {*}$pixel_edge -min 0.0 [get_ports {scan_in[0]}]
+    set_output_delay {*}$pixel_edge -min 0.0 [get_ports {scan_out[0]}]
+    set core_scan_in {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
+    set core_scan_out {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
+    set_input_delay {*}$core_edge -min 0.0 [get_ports $core_scan_in]
+    set_output_delay {*}$core_edge -min 0.0 [get_ports $core_scan_out]
+}
+
 # Resets
 # Both resets are asserted asynchronously and released through reset_sync,
 # so they get a bound instead of a budget. One core period keeps the

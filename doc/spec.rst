@@ -503,8 +503,13 @@ FIFO's write side and the ``pix_tready`` logic near the west pins.
 At least 90% of the flops sit behind clock gates (``sg13g2_slgcp_1``). Each unit
 and each lane has a coarse gate whose enable is a flop computed a cycle ahead,
 because lane and frame status arrive late in the cycle and the gate sees an
-earlier clock than the registers. Synthesis adds gates on register banks below
-them. The gates' test enable is ``scan_en``.
+earlier clock than the registers. Each SRAM wrapper has a gate of its own, open
+from a request until the read data is captured. Synthesis adds gates on
+register banks below them. The gates' test enable is ``scan_en``.
+
+Branches of the register tree are balanced with delay cells. Below a clock
+gate the delay cells follow the gate, so they stop with it. The macros' clock
+pins are not gated.
 
 The kit's fanout limit of 8 holds on clock nets too. Port registers sit within
 the sign-off tool's window around the mean arrival, so the port budgets count
@@ -516,8 +521,9 @@ Power
 The targets are standard-cell power of at most 15% of full load when idle, and
 at most 40% at a quarter of the frame rate. They are measured on the netlist
 with the activity of the testbench's ``idle``, ``quarter`` and ``workload`` runs.
-At idle every coarse gate is closed, so only the clock trunk up to the gates,
-the gate-enable flops and the synchronizers keep toggling. Static IR drop must
+At idle every coarse gate and every SRAM wrapper gate is closed, so only the
+clock trunk up to the gates, the SRAM clock branch, the gate-enable flops and
+the synchronizers keep toggling. Static IR drop must
 stay within 3% of each rail.
 
 Test

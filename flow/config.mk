@@ -46,7 +46,9 @@ export CLOCK_GATE_MIN_FLOPS = 4
 export PLACE_SITE = CoreSite
 export REMOVE_ABC_BUFFERS = 1
 export TARGET_UTILIZATION = 56
-export CELL_GROWTH = 20
+# The first routed pass grew the cells by 38% from the floorplan's
+# estimate with scan and ties (0.557 mm2) to the final database (0.768 mm2).
+export CELL_GROWTH = 38
 export ASPECT_RATIO = 1.3
 export DIE_MARGIN = 25
 export CHANNEL_WIDTH = 130
@@ -81,8 +83,10 @@ export BUFFER_GAIN = 4
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 150
-export CTS_ROOT_BUFFER = sg13g2_buf_16
-export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# Strong buffers cost power in every branch that runs at idle. buf_8
+# meets the clock slew limit at the tree's spacing.
+export CTS_ROOT_BUFFER = sg13g2_buf_8
+export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
 export TRUNK_BUFFER = sg13g2_buf_16
 export CLOCK_PAD_BUFFER = sg13g2_buf_4
 export CLOCK_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1

@@ -428,23 +428,39 @@ foreach root [list $tap [[$block findBTerm clk_pix] getNet]] {
 }
 puts "Split $split clock nets with $added buffers"
 
-# Delay a clock pin to a target arrival
-# A buffer next to the pin keeps its edge sharp, and delay cells go in
-# front of that buffer. Each cell's delay is first taken as its slow-corner
-# delay into a buffer, then as measured.
+# Delay a branch
+# A buffer at the branch keeps the edge sharp, and delay cells go in front
+# of that buffer. Below a clock gate the cells go after the gate, so that
+# they stop with it. Progress is measured at one register-side pin of the
+# branch. Each cell's delay is first taken as its slow-corner delay into a
+# buffer, then as measured.
 set delay_estimate {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.36 sg13g2_dlygate4sd1_1 0.27
     sg13g2_buf_1 0.10 sg13g2_buf_2 0.10 sg13g2_buf_4 0.12}
 set padding_cells 0
-proc pad_pin {iterm target} {
-    global delay_estimate padding_cells
+proc pad_branch {iterm amount} {
+    global delay_estimate padding_cells gate_cell
     set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
-    set pin [sta_pin $iterm]
-    lassign [outside $iterm] x y
-    set head $pin
-    set before [get_property $pin arrival_max_rise]
-    if {$target - $before < $tolerance} {
+    if {$amount < $tolerance} {
         return 0
     }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $gate_cell} {
+        set output [$inst findITerm GCLK]
+        set loads {}
+        foreach load [[$output getNet] getITerms] {
+            if {[[$load getMTerm] getIoType] eq "INPUT"} {
+                lappend loads [sta_pin $load]
+            }
+        }
+        lassign [outside $output] x y
+    } else {
+        set loads [list [sta_pin $iterm]]
+        lassign [outside $iterm] x y
+    }
+    set pin [lindex $loads 0]
+    set before [get_property $pin arrival_max_rise]
+    set target [expr {$before + $amount}]
+    set head $loads
     set cells [concat [list $::env(CLOCK_PAD_BUFFER)] $::env(CLOCK_DELAY_CELLS)]
     while {1} {
         set now [get_property $pin arrival_max_rise]
@@ -459,14 +475,14 @@ proc pad_pin {iterm target} {
         if {$choice eq ""} {
             break
         }
-        set inst [insert_buffer -buffer_cell $choice -load_pins $head -location [list $x $y] \
+        set added [insert_buffer -buffer_cell $choice -load_pins $head -location [list $x $y] \
             -buffer_name clock_delay -net_name clock_delay_net]
         incr padding_cells
         dict set delay_estimate $choice [expr {[get_property $pin arrival_max_rise] - $now}]
-        if {$head eq $pin} {
-            set head [get_pins [get_full_name $inst]/A]
+        if {$head eq $loads} {
             set cells $::env(CLOCK_DELAY_CELLS)
         }
+        set head [get_pins [get_full_name $added]/A]
     }
     return [expr {[get_property $pin arrival_max_rise] - $before}]
 }
@@ -488,7 +504,7 @@ proc balance {net} {
     }
     set latest [tcl::mathfunc::max {*}$completions]
     foreach iterm $branches completion $completions {
-        pad_pin $iterm [expr {[arrival $iterm] + $latest - $completion}]
+        pad_branch $iterm [expr {$latest - $completion}]
     }
 }
 
@@ -591,7 +607,7 @@ set register_mean [mean_arrival [below $tap 1]]
 set sram_target [expr {$register_mean - $::env(SRAM_CLOCK_LEAD)}]
 puts [format "Register mean %.3f ns, SRAM clock target %.3f ns" $register_mean $sram_target]
 foreach iterm $sram_pins {
-    pad_pin $iterm $sram_target
+    pad_branch $iterm [expr {$sram_target - [arrival $iterm]}]
 }
 estimate_parasitics -placement
 foreach iterm $sram_pins {

@@ -47,13 +47,19 @@ puts [format "Logic: %d cells, %.0f um2, %d flops, macros %.0f um2" $cells $cell
 # Scan swaps every flop for its twin, and placement gives every TIE_FANOUT
 # tied pins (reset-less flops, SRAM test inputs) a tie cell. The clock tree and
 # repair then add CELL_GROWTH percent. Utilization counts cells and macros
-# over the core. For example, 0.462 mm2 of logic, 0.088 of scan and 0.052
-# of ties grow to 0.723 mm2, and with 1.144 mm2 of macros a 56% core is
-# 3.33 mm2, or 2,082 x 1,603 um at 1.3:1.
+# over the core. For example, 0.462 mm2 of logic, 0.088 of scan and 0.007
+# of ties grow by 38% to 0.768 mm2, and with 1.144 mm2 of macros a 56% core
+# is 3.41 mm2, or 2,116 x 1,613 um inside a 1.3:1 die.
 puts [format "Scan twins add %.0f um2, tie cells %.0f um2" $scan_area $tie_area]
 set final_cell_area [expr {($cell_area + $scan_area + $tie_area) * (1 + $::env(CELL_GROWTH) / 100.0)}]
 set core_area [expr {($final_cell_area + $macro_area) / ($::env(TARGET_UTILIZATION) / 100.0)}]
-set core_width [expr {sqrt($core_area * $::env(ASPECT_RATIO))}]
+
+# Solve for the core width that gives this area inside a die of the aspect
+# ratio, with DIE_MARGIN on every side
+set ratio $::env(ASPECT_RATIO)
+set margin $::env(DIE_MARGIN)
+set linear [expr {2 * $margin / $ratio - 2 * $margin}]
+set core_width [expr {$ratio * (-$linear + sqrt($linear * $linear + 4 * $core_area / $ratio)) / 2}]
 puts [format "Cells after scan and repair: %.0f um2, core %.0f um2" $final_cell_area $core_area]
 
 # Fit the comb
@@ -85,13 +91,16 @@ foreach lib [$db getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $::env(ASPECT_RATIO) / $row_height) * $row_height}]
 
-# Start the core on a whole site and row, which also keeps it on the tracks
+# Hold the die, not the core, to the aspect ratio
+# The core starts on a whole site and row, which also keeps it on the
+# tracks. The die height is exact, and the core takes the whole rows that
+# fit inside it, so the top margin is up to one row wider than the bottom.
 set margin_x [expr {round($::env(DIE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {round($::env(DIE_MARGIN) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set die_height [expr {round($die_width / $::env(ASPECT_RATIO) * 100) / 100.0}]
+set core_height [expr {floor(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
 puts [format "Core %.2f x %.2f um (%.3f mm2), die %.2f x %.2f um" \
     $core_width $core_height [expr {$core_width * $core_height / 1e6}] $die_width $die_height]
 puts [format "Expected utilization %.1f%%" [expr {100 * ($final_cell_area + $macro_area) / ($core_width * $core_height)}]]
