@@ -3,12 +3,13 @@ design = "design.json"
 patience = 4
 
 [vars]
+build = "build/pde"
 stage = "6_final"
 
 [files]
-synth = "build/pde/1_synth.v"
-odb = "build/pde/$stage.odb"
-gds = "build/pde/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/$stage.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
