@@ -77,7 +77,9 @@ The sign-off tool builds the testbench with Verilator and plays the twelve runs 
 ``bench.plusargs`` in ``design.json``, each from the project's root. You choose the
 case with ``+case=NAME``. ``+seed=N`` shifts the clock phases, the reset offset and
 the random ``det_tready`` pattern, and ``+period_ns`` (added last by the tool) sets
-the ``clk_core`` period. A run passes when its last line is ``BENCH PASS``.
+the ``clk_core`` period. A run passes when its last line is ``BENCH PASS``. The
+tool allows at most twelve runs and all twelve are in use, so a new check joins
+the case that it fits best.
 
 .. list-table::
    :header-rows: 1
@@ -93,9 +95,13 @@ the ``clk_core`` period. A run passes when its last line is ``BENCH PASS``.
        records must be those of functional mode
    * - ``+case=quarter``
      - Two small frames at a quarter of the frame rate
-   * - ``+case=reset_pix``, ``+case=reset_core``
-     - A reset of the named kind in mid-line, the line's tail in the first cycle
-       after release, then frames that must match
+   * - ``+case=reset_pix``
+     - A pixel reset in mid-line, the line's tail in the first cycle after
+       release, then frames that must match
+   * - ``+case=reset_core``
+     - The same with a core reset, then four core resets while ``det_output``
+       takes a group's results, each followed by more trailers than the output
+       buffer holds while ``det_tready`` is low
    * - ``+case=reset_both +sweep=1 +seed=7``
      - The reset case played again until its reset has been asserted at each of
        ten consecutive ``clk_core`` cycles after a beat was accepted
@@ -121,6 +127,16 @@ The third follows a frame-size packet cut by the next packet's first beat, and i
 256x288 pixels with a short last line. Its three octave-2 window rows read
 all three ring slots of that octave, and ``RECORD_ALL`` is set.
 
+After its mid-line reset, ``reset_core`` plays four more rounds. Each loads the
+model, sets the cascade threshold to 0x7FFF so that every window stops after one
+tree, and sends a 128x128 frame up to line 96, which releases 40 short groups
+back to back. A core reset follows 70 to 73 ``clk_pix`` cycles after the last
+beat, one more in each round, so that at least one of the four falls while
+``det_output`` takes a finished group's results. With ``det_tready`` low,
+sixteen one-beat frames without a model then queue fifteen trailers, one more
+than the output buffer and its two port entries hold, and the design must hold
+the fifteenth until the port moves. A full frame without a model ends the round.
+
 The ``idle`` case runs in test mode because its one small frame and long idle
 check nothing in functional mode that the other runs do not.
 
@@ -129,8 +145,18 @@ Coverage and mutants
 
 All runs together reach every line and branch of the RTL (1,414 lines and 760
 branches, sign-off coverage at commit f61dbf5). The sign-off mutant check
-catches 29 of 30 mutants over all modules and 18 of 20 in control logic. Three
-survivors remain, and each is a listed miss of the testbench:
+catches 29 of 30 mutants over all modules and 19 of 20 in control logic.
+
+The mutant of ``det_output`` in which ``taken`` is never reset is caught by
+``+case=reset_core``. When a core reset falls while ``taken`` is high, the flop
+keeps its value through the reset, and once the unit's clock runs again it
+lowers the reserved count from zero to minus one. From then on the buffer
+counts one place more than it has, so the fifteenth trailer of a round is
+written over a record that has not left, and the run fails at the first
+trailer out of order.
+
+Two survivors remain. Neither can be seen at the ports under the
+specification, so neither has a run:
 
 .. list-table::
    :header-rows: 1
@@ -138,24 +164,31 @@ survivors remain, and each is a listed miss of the testbench:
    * - Mutant
      - Why no run catches it
    * - ``compressor``: ``state == TAKE`` stuck at 1 (``take_cell``)
-     - The channel unit sends a frame start only once it is idle and its output
-       is empty, so the compressor never sees a cell outside TAKE. The mutant is
-       equivalent within the whole design, but the tool's proof cuts the
-       compressor's inputs free and cannot show it.
+     - The mutant differs only in a cycle in which a cell is offered while the
+       state is not TAKE. The state leaves TAKE on a frame start, for
+       START_SEND and START_TAKE, and the channel unit holds that start on its
+       port until START_TAKE takes it, so no cell is offered then. It also
+       leaves TAKE on a frame end, for CLOSE and END_SEND. After a frame end
+       the channel unit offers nothing until the next frame's first pixel, and
+       it loads that pixel's start only when it is idle and its output register
+       is empty, so every later cell follows a start that has been taken. Both
+       units clear on the same core reset. The mutant is therefore equivalent
+       in the whole design. The tool's proof cuts the channel unit away and
+       treats the compressor's inputs as free, so it cannot show this.
    * - ``window_scheduler``: ``group_done`` stuck at 0 in the group start
-     - A new group starts one cycle after the previous one ends instead of in
-       the same cycle. Records and the busy-cycle count are unchanged, and the
-       specification gives no cycle timing for group starts.
-   * - ``det_output``: ``taken`` never reset
-     - If ``taken`` is high when ``rst_core_n`` falls, the output buffer counts
-       one free place too many. A record could be lost only if a frame's last
-       group were full, and every allowed width gives an odd number of window
-       columns, so a frame's last group holds at most five records. This is a
-       weakness of the design's margin that no port behaviour shows today.
-
-Note that the third survivor shows a real hazard: with an even number of window
-columns, or a deeper output buffer fill, a reset in mid-transfer could let the
-buffer overflow. It is listed here rather than hidden.
+     - A prepared group starts in the cycle after ``group_done`` instead of in
+       the same cycle. It holds the lanes for as many cycles and decides the
+       same windows, so the records, their order and every compared trailer
+       field stay the same. Within a run of back-to-back groups each start
+       slips by one more cycle, and the workload's last trailer leaves 1.7 us
+       later. The busy-cycle field counts only the cycles in which a group is
+       held, so the extra cycle between groups is not in it. It moves by a few
+       cycles where the later starts shift compressor writes against
+       ``band_fetch`` reads (82,797 cycles with the mutant against 82,801 in
+       the workload), and the specification leaves that field to timing. The specification gives no cycle timing for a
+       group start or a record, and one cycle a group is about 0.2 cycles a
+       window position against the 31 used and the budget of 77, so no pixel
+       waits either. Only a cycle-exact reference could tell the two apart.
 
 Test mode bypasses only the two ``reset_sync`` instances. The synchronizers that
 carry each reset into the other side of ``pix_fifo`` stay in the path in test

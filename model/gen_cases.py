@@ -41,6 +41,8 @@ SMALL_BLANKING = 16
 IDLE_LINES = 4
 
 RESET_LENGTH = 8
+DRAIN_RESET_IDLES = (70, 71, 72, 73)
+TRAILER_BURST = 16
 CORE_PER_PIXEL_CLOCK = 5
 TREE_CYCLES = 7
 GROUP_OVERHEAD = 16
@@ -238,6 +240,29 @@ def reset_pix(case):
 
 def reset_core(case):
     reset_case(case, model.RESET_CORE, 441)
+
+    # Core resets while the lanes hand over results
+    # At the top threshold every window stops after one tree, so the 40 groups that block
+    # row 2 releases while line 96 arrives follow each other closely. The four resets, one
+    # clk_pix cycle apart, step across that rhythm, so at least one of them falls while
+    # det_output takes a finished group's results.
+    tall = lines_of(scene.street(444, 128, 128, [(40, 0)], 1))
+    for wait in DRAIN_RESET_IDLES:
+        case.load_model()
+        case.setup(128, 128, threshold=0x7FFF)
+        case.add(model.frame_beats(tall[:96], SMALL_BLANKING, unfinished=tall[96]))
+        case.idle(wait)
+        case.reset(model.RESET_CORE)
+
+        # More trailers than the output buffer holds, with det_tready low
+        case.ready(READY_LOW)
+        case.add(model.size_packet(128, 64))
+        for _ in range(TRAILER_BURST):
+            case.add([model.Beat(model.DEST_PIXELS, True, False, 0, SMALL_BLANKING)])
+        case.idle(200)
+        case.ready(READY_HIGH)
+        case.frame(scene.street(445, 128, 64, [], 0))
+        case.settle()
 
 
 def reset_both(case):
