@@ -106,6 +106,7 @@ export CLOCK_SPLIT_BUFFER = sg13g2_buf_4
 export CLOCK_GROUP_SIZE = 4
 export CLOCK_GROUP_SPAN = 60
 export CLOCK_LEAF_SPAN = 300
+export CLOCK_GATE_SPAN = 100
 
 # Global routing
 # The channels carry every SRAM signal on Metal2 to Metal4, and the usual

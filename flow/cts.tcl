@@ -216,6 +216,54 @@ foreach iterm $sinks {
 }
 set tap $net
 
+# Bring each clock gate to its loads
+# Placement can leave a gate in another channel than its registers (a
+# wrapper's bank gate in ch4 with its registers in ch3), and the slow edge
+# of its long output net then cost up to 0.6 ns. A gate farther than
+# CLOCK_GATE_SPAN from the centre of its loads moves onto the load nearest
+# that centre, and legalization finds it a site.
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $gate_cell} {
+        continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+            lappend loads [centre $iterm]
+        }
+    }
+    if {[llength $loads] == 0} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $loads {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set centre_x [expr {$sum_x / [llength $loads]}]
+    set centre_y [expr {$sum_y / [llength $loads]}]
+    lassign [centre [$inst findITerm GCLK]] x y
+    if {abs($x - $centre_x) + abs($y - $centre_y) <= $::env(CLOCK_GATE_SPAN)} {
+        continue
+    }
+    set best ""
+    set best_distance 1e9
+    foreach point $loads {
+        set distance [expr {abs([lindex $point 0] - $centre_x) + abs([lindex $point 1] - $centre_y)}]
+        if {$distance < $best_distance} {
+            set best $point
+            set best_distance $distance
+        }
+    }
+    $inst setLocation [dbu [lindex $best 0]] [dbu [lindex $best 1]]
+    $inst setPlacementStatus PLACED
+    incr moved_gates
+}
+detailed_placement
+puts "Moved $moved_gates clock gates to their loads"
+
 # Split registers from gates
 # Where a net clocks both gates and registers, the registers move behind a
 # buffer of their own, so that every branch below a net starts at one pin
@@ -254,7 +302,7 @@ foreach net $parents {
         set sum_y [expr {$sum_y + $y}]
     }
     set name clock_registers_[llength $branch_buffers]
-    set branch [add_buffer $::env(TRUNK_BUFFER) $name $net \
+    set branch [add_buffer $::env(CTS_ROOT_BUFFER) $name $net \
         [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]]
     foreach iterm $registers {
         $iterm disconnect
