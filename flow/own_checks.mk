@@ -4,7 +4,9 @@ OWN = build/own
 OWN_ODB ?= build/pde/3_place.odb
 OWN_GDS ?= build/pde/6_final.gds
 OWN_SPEF ?=
-OWN_NETLIST = $(OWN)/$(basename $(notdir $(OWN_ODB))).v
+# Builds and results of each database apart, so none is taken for another's
+OWN_RUN = $(OWN)/$(subst /,_,$(basename $(OWN_ODB)))
+OWN_NETLIST = $(OWN_RUN)/netlist.v
 XCHECK_NETLIST ?= $(OWN_NETLIST)
 GATING_DESIGN ?= $(OWN_ODB)
 
@@ -59,13 +61,15 @@ $(OWN)/xcheck_rtl.vvp: tb/xcheck_tb.sv $(VERILOG_FILES)
 	@iverilog -g2012 -DFUNCTIONAL -s xcheck_tb -o $@ $^ $(SRAM_MODELS) $(KIT_CELL_MODELS) \
 	    > $(OWN)/logs/xcheck_rtl_build.log 2>&1 || { tail -20 $(OWN)/logs/xcheck_rtl_build.log; exit 1; }
 
-$(OWN)/xcheck_netlist.vvp: tb/xcheck_tb.sv $(XCHECK_NETLIST)
-	@mkdir -p $(OWN)/logs
+$(OWN_RUN)/xcheck_netlist.vvp: tb/xcheck_tb.sv $(XCHECK_NETLIST)
+	@mkdir -p $(OWN)/logs $(@D)
 	@echo "Compiling $(XCHECK_NETLIST) for the four-state check, log in $(OWN)/logs/xcheck_netlist_build.log"
 	@iverilog -g2012 -DFUNCTIONAL -s xcheck_tb -o $@ $^ $(SRAM_MODELS) $(KIT_CELL_MODELS) \
 	    > $(OWN)/logs/xcheck_netlist_build.log 2>&1 || { tail -20 $(OWN)/logs/xcheck_netlist_build.log; exit 1; }
 
-own-xcheck-rtl own-xcheck-netlist: own-xcheck-%: $(OWN)/xcheck_%.vvp
+own-xcheck-rtl: $(OWN)/xcheck_rtl.vvp
+own-xcheck-netlist: $(OWN_RUN)/xcheck_netlist.vvp
+own-xcheck-rtl own-xcheck-netlist: own-xcheck-%:
 	vvp -n $< | tee $(OWN)/logs/xcheck_$*.log
 	@grep -q "^XCHECK PASS" $(OWN)/logs/xcheck_$*.log
 
@@ -85,17 +89,17 @@ own-layers:
 	exit $$status
 
 # Scan shift through every chain
-$(OWN)/scan_chains.args: $(OWN_NETLIST) scripts/trace_scan.tcl scripts/read_design.tcl
+$(OWN_RUN)/scan_chains.args: $(OWN_NETLIST) scripts/trace_scan.tcl scripts/read_design.tcl
 	OWN_DESIGN=$(OWN_NETLIST) SCAN_ARGS=$@ $(OWN_OPENROAD) scripts/trace_scan.tcl
 
-$(OWN)/scan/Vscan_tb: tb/scan_tb.sv $(OWN_NETLIST) $(LIBERTY_MODELS)
+$(OWN_RUN)/scan/Vscan_tb: tb/scan_tb.sv $(OWN_NETLIST) $(LIBERTY_MODELS)
 	@mkdir -p $(OWN)/logs
 	@echo "Building the scan testbench, log in $(OWN)/logs/scan_build.log"
 	@verilator $(VERILATOR_FLAGS) --top-module scan_tb --Mdir $(@D) $^ $(SRAM_MODELS) \
 	    > $(OWN)/logs/scan_build.log 2>&1 || { tail -20 $(OWN)/logs/scan_build.log; exit 1; }
 
-own-scan: $(OWN)/scan/Vscan_tb $(OWN)/scan_chains.args
-	$(OWN)/scan/Vscan_tb $$(cat $(OWN)/scan_chains.args) | tee $(OWN)/logs/scan.log
+own-scan: $(OWN_RUN)/scan/Vscan_tb $(OWN_RUN)/scan_chains.args
+	$(OWN_RUN)/scan/Vscan_tb $$(cat $(OWN_RUN)/scan_chains.args) | tee $(OWN)/logs/scan.log
 	@grep -q "^SCAN PASS" $(OWN)/logs/scan.log
 
 # Power at idle and quarter rate against full load
@@ -106,17 +110,17 @@ POWER_WINDOW_quarter = frame
 POWER_WINDOW_idle = trailer
 
 # Trace names that begin with an underscore too, since most nets of the netlist do.
-$(OWN)/power/Vpower_tb: tb/pde_tb.sv tb/power_tb.sv $(OWN_NETLIST) $(LIBERTY_MODELS)
+$(OWN_RUN)/power/Vpower_tb: tb/pde_tb.sv tb/power_tb.sv $(OWN_NETLIST) $(LIBERTY_MODELS)
 	@mkdir -p $(OWN)/logs
 	@echo "Building the gate-level testbench, log in $(OWN)/logs/power_build.log"
 	@verilator $(VERILATOR_FLAGS) --trace-saif --trace-underscore --top-module power_tb --Mdir $(@D) $^ $(SRAM_MODELS) \
 	    > $(OWN)/logs/power_build.log 2>&1 || { tail -20 $(OWN)/logs/power_build.log; exit 1; }
 
-$(OWN)/power/%.saif: $(OWN)/power/Vpower_tb tests/cases/%.stim.hex tests/cases/%.exp.hex
+$(OWN_RUN)/power/%.saif: $(OWN_RUN)/power/Vpower_tb tests/cases/%.stim.hex tests/cases/%.exp.hex
 	@rm -f $@ $@.start
 	$< +case=$* +from=$(POWER_WINDOW_$*) +activity=$@ | tee $(OWN)/logs/power_$*.log
 	@grep -q "^BENCH PASS" $(OWN)/logs/power_$*.log || { rm -f $@; echo "the $* run failed"; exit 1; }
 
-own-power: $(OWN)/power/workload.saif $(OWN)/power/quarter.saif $(OWN)/power/idle.saif
-	OWN_ODB=$(OWN_ODB) OWN_SPEF=$(OWN_SPEF) POWER_DIR=$(OWN)/power IDLE_POWER_PCT=$(IDLE_POWER_PCT) \
+own-power: $(OWN_RUN)/power/workload.saif $(OWN_RUN)/power/quarter.saif $(OWN_RUN)/power/idle.saif
+	OWN_ODB=$(OWN_ODB) OWN_SPEF=$(OWN_SPEF) POWER_DIR=$(OWN_RUN)/power IDLE_POWER_PCT=$(IDLE_POWER_PCT) \
 	    QUARTER_POWER_PCT=$(QUARTER_POWER_PCT) $(OWN_OPENROAD) scripts/check_power.tcl
