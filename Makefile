@@ -27,7 +27,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
-eco: $(BUILD)/5_3_eco.odb
+eco: $(BUILD)/5_4_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -70,7 +70,12 @@ eco_files = $(BUILD)/5_2_route.odb $(foreach corner,$(CORNERS),$(BUILD)/5_2_rout
 eco_settings = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_BUFFER ECO_MACRO_SLEW ECO_CROSSING DRT_END_ITERATION DRT_ANTENNA_ITERATIONS \
     ANTENNA_CELL ANTENNA_MARGIN
 
-finish_files = $(BUILD)/5_3_eco.odb flow/common.tcl flow/finish.tcl
+# A second round mends what the first round's rerouting moved
+eco2_files = $(BUILD)/5_3_eco.odb $(foreach corner,$(CORNERS),$(BUILD)/5_3_eco_$(corner).spef) $(SDC_FILE) \
+    flow/common.tcl flow/eco.tcl
+eco2_settings = $(eco_settings)
+
+finish_files = $(BUILD)/5_4_eco.odb flow/common.tcl flow/finish.tcl
 finish_settings = FILL_CELLS GDS_FILES GDS_EMPTY_CELLS
 
 define refresh_hash
@@ -87,6 +92,12 @@ define run_stage
 	echo "$(1) took $$(( $$(date +%s) - start )) s"
 endef
 
+define run_stage_logged
+	mkdir -p $(BUILD)/logs; echo "Running $(2)"; start=$$(date +%s); \
+	$(3) $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(2).log && \
+	echo "$(2) took $$(( $$(date +%s) - start )) s"
+endef
+
 $(BUILD)/%.hash: FORCE
 	$(call refresh_hash,$($*_files),$($*_settings))
 
@@ -101,6 +112,7 @@ $(BUILD)/cts.hash: $(cts_files)
 $(BUILD)/grt.hash: $(grt_files)
 $(BUILD)/drt.hash: $(drt_files)
 $(BUILD)/eco.hash: $(eco_files)
+$(BUILD)/eco2.hash: $(eco2_files)
 $(BUILD)/finish.hash: $(finish_files)
 
 # Synthesis through ORFS
@@ -137,7 +149,10 @@ $(BUILD)/5_2_route.odb: $(BUILD)/drt.hash
 	$(call run_stage,drt)
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.hash
-	$(call run_stage,eco)
+	@$(call run_stage_logged,eco,eco,ECO_FROM=5_2_route ECO_TO=5_3_eco)
+
+$(BUILD)/5_4_eco.odb: $(BUILD)/eco2.hash
+	@$(call run_stage_logged,eco,eco2,ECO_FROM=5_3_eco ECO_TO=5_4_eco)
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds &: $(BUILD)/finish.hash
 	$(call run_stage,finish)

@@ -1,9 +1,11 @@
 # Timing ECO on the routed design
 
 source [file join [file dirname [info script]] common.tcl]
-open_stage [file join $::env(STAGE_DIR) 5_2_route.odb]
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+open_stage [file join $::env(STAGE_DIR) $from.odb]
 foreach corner $::env(CORNERS) {
-    set spef [file join $::env(STAGE_DIR) 5_2_route_$corner.spef]
+    set spef [file join $::env(STAGE_DIR) ${from}_$corner.spef]
     puts "Reading $spef"
     read_spef -corner $corner $spef
 }
@@ -67,7 +69,7 @@ foreach inst [$block getInsts] {
         set comb_top [expr {max($comb_top, [microns [[$inst getBBox] yMax]])}]
     }
 }
-set slew_report [file join $reports 5_3_eco_slew.rpt]
+set slew_report [file join $reports ${to}_slew.rpt]
 report_check_types -max_slew -violators > $slew_report
 set file [open $slew_report]
 set slow_pins {}
@@ -167,8 +169,8 @@ puts "Nets to route again: $changed"
 # Route the changed nets on Metal2 to Metal5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -end_incremental -congestion_report_file [file join $reports 5_3_eco_congestion.rpt]
-set drc_report [file join $reports 5_3_eco_drc.rpt]
+global_route -end_incremental -congestion_report_file [file join $reports ${to}_congestion.rpt]
+set drc_report [file join $reports ${to}_drc.rpt]
 set route_args [list -output_drc $drc_report -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
 if {$changed} {
     detailed_route {*}$route_args
@@ -186,4 +188,4 @@ if {![design_is_routed]} {
 }
 
 report_design_area
-save_stage [file join $::env(STAGE_DIR) 5_3_eco.odb]
+save_stage [file join $::env(STAGE_DIR) $to.odb]

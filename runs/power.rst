@@ -45,3 +45,72 @@ The CTS database also gave 603 instances the names of nets (``clock_trunk_0``
 and others), which makes the written netlist illegal Verilog. The netlist
 writer of the own checks stops on it, and the figures above come from a copy
 with those instances renamed.
+
+Second pass
+-----------
+
+The idle power of the first routed database was read cell by cell (OpenSTA's
+instance power with the ``idle`` run's activity, typical corner, extracted
+SPEF). Of 4.52 mW, the clock trees' buffers took 2.74 mW, the balancing delay
+cells 1.02 mW and the flops 0.35 mW. Grouped by the net that each tree hangs
+from:
+
+.. code-block:: text
+
+   clock_registers_0_net   42 buffers   1.301 mW   (the ungated registers, 24 of them in the SRAM wrappers)
+   delay cells            211 cells     1.020 mW   (above the clock gates)
+   clock_trunk_3_net       30 buffers   0.961 mW   (the tap tree to the gates)
+   split buffers           70 cells     0.348 mW
+
+Every tree buffer was a ``sg13g2_buf_16`` (17 fF of input). Three changes
+followed: each SRAM wrapper got a clock gate of its own (RTL), the delay that
+balances a gated branch moved below its gate, and the trees use ``sg13g2_buf_4``
+and ``sg13g2_buf_8`` only. Bringing each clock gate to its loads (for hold at
+global route) came after. The figures below are from ``make own-power`` on the
+clock-tree database with placement parasitics, so they are comparable with each
+other and not with the routed figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Full load (mW)
+     - Idle (mW)
+     - Idle share (goal 15%)
+     - Quarter rate (mW)
+     - Quarter share (goal 40%)
+   * - first pass, ``6_final.odb`` (extracted)
+     - 9.799
+     - 4.519
+     - 46.1%
+     - 6.207
+     - 63.3%
+   * - second pass clock tree, before the gate moves
+     - 4.976
+     - 1.240
+     - 24.9%
+     - 2.464
+     - 49.5%
+   * - second pass clock tree, commit 4114469
+     - 4.998
+     - 1.344
+     - 26.9%
+     - 2.542
+     - 50.9%
+   * - the same with one delay chain on the SRAM spine (trial)
+     - 4.888
+     - 1.234
+     - 25.2%
+     - 2.433
+     - 49.8%
+
+What still runs at idle on the commit 4114469 tree (1.34 mW): 57 delay cells
+(0.24 mW, mostly the eight chains that hold each SRAM clock 1 ns ahead, since
+the macros' clocks are not gated), 51 split buffers (0.23 mW) and the 20-buffer
+tree of the 36 ungated ``clk_core`` registers (0.22 mW), 62 ungated flops
+(0.22 mW), the tap tree to 19 gates (0.15 mW), the SRAM branch (0.13 mW) and the
+trunk (0.09 mW). The ungated registers are the gate-enable and wake-up flops of
+the scheduler, decoder and output, the reset synchronizers and the FIFO's
+pointer synchronizers, spread over the logic band, so their tree cannot be made
+much smaller without moving that logic together. Neither target is met, and
+both stay open in the sign-off pending list.
