@@ -59,8 +59,8 @@ global_route -start_incremental
 # Buffer slow routed nets
 # repair_design judges a wire by its own estimate and misses the nets that
 # the router took around the comb, up to 2 mm for 500 um apart. Each net
-# whose extracted slew breaks a limit, or comes within ECO_MACRO_SLEW of an
-# SRAM input, gets a strong buffer. A net from one channel to another gets
+# whose extracted slew or capacitance breaks a limit, or whose slew at an
+# SRAM input passes ECO_MACRO_SLEW, gets a strong buffer. A net from one channel to another gets
 # it at the comb top, where its route turns, and any other beside its
 # driver.
 set comb_top 0
@@ -70,7 +70,7 @@ foreach inst [$block getInsts] {
     }
 }
 set slew_report [file join $reports ${to}_slew.rpt]
-report_check_types -max_slew -violators > $slew_report
+report_check_types -max_slew -max_capacitance -violators > $slew_report
 set file [open $slew_report]
 set slow_pins {}
 foreach line [split [read $file] \n] {
