@@ -28,6 +28,7 @@ cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_4_eco.odb
+slew: $(BUILD)/5_5_slew.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -65,17 +66,19 @@ grt_settings = MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS GRT_CON
 drt_files = $(BUILD)/5_1_grt.odb $(SDC_FILE) flow/common.tcl flow/drt.tcl
 drt_settings = MIN_ROUTING_LAYER MAX_ROUTING_LAYER DRT_END_ITERATION DRT_ANTENNA_ITERATIONS ANTENNA_CELL ANTENNA_MARGIN
 
-eco_files = $(BUILD)/5_2_route.odb $(foreach corner,$(CORNERS),$(BUILD)/5_2_route_$(corner).spef) $(SDC_FILE) \
-    flow/common.tcl flow/eco.tcl
-eco_settings = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_BUFFER ECO_MACRO_SLEW ECO_CROSSING DRT_END_ITERATION DRT_ANTENNA_ITERATIONS \
+eco_files = $(BUILD)/5_2_route.odb $(SDC_FILE) flow/common.tcl flow/eco.tcl flow/extract.tcl
+eco_settings = RCX_RULES RCX_CAPACITANCE_SCALE MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_BUFFER ECO_MACRO_SLEW ECO_CROSSING DRT_END_ITERATION DRT_ANTENNA_ITERATIONS \
     ANTENNA_CELL ANTENNA_MARGIN
 
 # A second round mends what the first round's rerouting moved
-eco2_files = $(BUILD)/5_3_eco.odb $(foreach corner,$(CORNERS),$(BUILD)/5_3_eco_$(corner).spef) $(SDC_FILE) \
-    flow/common.tcl flow/eco.tcl
+eco2_files = $(BUILD)/5_3_eco.odb $(SDC_FILE) flow/common.tcl flow/eco.tcl flow/extract.tcl
 eco2_settings = $(eco_settings)
 
-finish_files = $(BUILD)/5_4_eco.odb flow/common.tcl flow/finish.tcl
+slew_files = $(BUILD)/5_4_eco.odb $(SDC_FILE) flow/common.tcl flow/slew.tcl flow/extract.tcl
+slew_settings = RCX_RULES RCX_CAPACITANCE_SCALE MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS ECO_SLEW_BUFFER DRT_END_ITERATION DRT_ANTENNA_ITERATIONS \
+    ANTENNA_CELL ANTENNA_MARGIN
+
+finish_files = $(BUILD)/5_5_slew.odb flow/common.tcl flow/finish.tcl
 finish_settings = FILL_CELLS GDS_FILES GDS_EMPTY_CELLS
 
 define refresh_hash
@@ -113,6 +116,7 @@ $(BUILD)/grt.hash: $(grt_files)
 $(BUILD)/drt.hash: $(drt_files)
 $(BUILD)/eco.hash: $(eco_files)
 $(BUILD)/eco2.hash: $(eco2_files)
+$(BUILD)/slew.hash: $(slew_files)
 $(BUILD)/finish.hash: $(finish_files)
 
 # Synthesis through ORFS
@@ -148,16 +152,21 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/grt.hash
 $(BUILD)/5_2_route.odb: $(BUILD)/drt.hash
 	$(call run_stage,drt)
 
-$(BUILD)/5_3_eco.odb: $(BUILD)/eco.hash
+$(BUILD)/5_3_eco.odb: $(BUILD)/eco.hash | $(foreach corner,$(CORNERS),$(BUILD)/5_2_route_$(corner).spef)
 	@$(call run_stage_logged,eco,eco,ECO_FROM=5_2_route ECO_TO=5_3_eco)
 
-$(BUILD)/5_4_eco.odb: $(BUILD)/eco2.hash
+$(BUILD)/5_4_eco.odb: $(BUILD)/eco2.hash | $(foreach corner,$(CORNERS),$(BUILD)/5_3_eco_$(corner).spef)
 	@$(call run_stage_logged,eco,eco2,ECO_FROM=5_3_eco ECO_TO=5_4_eco)
+
+$(BUILD)/5_5_slew.odb: $(BUILD)/slew.hash | $(foreach corner,$(CORNERS),$(BUILD)/5_4_eco_$(corner).spef)
+	$(call run_stage,slew)
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds &: $(BUILD)/finish.hash
 	$(call run_stage,finish)
 
 # Parasitics, one SPEF a corner
+# The ECO stages take them order-only and hash the extraction script
+# instead, since each SPEF carries the date of its writing.
 $(BUILD)/%_slow.spef $(BUILD)/%_typ.spef $(BUILD)/%_fast.spef &: $(BUILD)/%.odb flow/extract.tcl
 	@echo "Extracting $<"
 	EXTRACT_ODB=$(abspath $<) EXTRACT_PREFIX=$(abspath $(BUILD))/$* $(OPENROAD) flow/extract.tcl 2>&1 \
