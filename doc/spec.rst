@@ -445,12 +445,13 @@ stage sizes the core from the synthesized netlist:
 
 .. code-block:: text
 
-   cells after scan and ties x 1.2 (tree and repair) + 1.144 mm2 of macros
-   core area = that sum / 0.56, at 1.3:1
+   cells after scan and ties x 1.38 (tree and repair) + 1.144 mm2 of macros
+   core area = that sum / 0.56, inside a die of 1.3:1 with 25 um margins
 
-For the first full synthesis this gave a core of 2,051 x 1,580 um (3.241 mm2)
-inside a die of 2,101 x 1,633 um. The outline is fixed from the cell area
-measured at RTL freeze.
+The growth of 38% is the one measured from this estimate to the first routed
+database. For the frozen RTL this gives a core of 2,114.88 x 1,610.28 um
+(3.406 mm2) inside a die of 2,164.80 x 1,665.23 um, which is the block's
+outline.
 
 The SRAMs block Metal1 to Metal4 and have every pin on one long edge, and Metal5
 runs horizontally, so a strip laid flat would be a wall that no signal crosses.
@@ -475,8 +476,8 @@ south edge, with their pins facing each other across shared vertical channels:
 
 DCTACC and COEF0, COEF1 and TREE0, and TREE1 and TREE2 stand back to back with a
 10 um gap. The comb needs ``7 x 191.34 + 3 x 10 + 3 x 130 + 80 = 1,839`` um at the
-least, and the spare width of the core is spread over the channels (188 um for
-ch1 to ch3 and 117 um for ch4 in the first floorplan). LUMA lies unrotated in the
+least, and the spare width of the core is spread over the channels (206 um for
+ch1 to ch3 and 127 um for ch4 in the frozen floorplan). LUMA lies unrotated in the
 north-west corner with its pins facing south, above the front end. Every macro
 has a 10 um halo, and a 40% partial blockage over each channel keeps the placer
 to the capture flops and input registers there. The logic band above the comb,
@@ -535,3 +536,10 @@ balanced within 10%. ``scan_en`` shifts the chains and opens every clock gate.
 ``test_mode`` bypasses the two ``reset_sync`` instances, so the reset ports reach
 every flop directly. No chain ends on the first stage of a synchronizer. In
 functional mode ``scan_out`` is held low.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e49f81f, after the SRAM wrappers gained their clock
+gates. From then on an RTL change needs a reason from a report, a review or a
+failing test.

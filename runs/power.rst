@@ -112,5 +112,45 @@ tree of the 36 ungated ``clk_core`` registers (0.22 mW), 62 ungated flops
 trunk (0.09 mW). The ungated registers are the gate-enable and wake-up flops of
 the scheduler, decoder and output, the reset synchronizers and the FIFO's
 pointer synchronizers, spread over the logic band, so their tree cannot be made
-much smaller without moving that logic together. Neither target is met, and
-both stay open in the sign-off pending list.
+much smaller without moving that logic together.
+
+The spine trial was not taken into the second pass, since it would have meant
+building the tree and routing again for 1.7 points.
+
+Final database
+--------------
+
+``make own-checks`` on the second pass's ``6_final.odb`` with its extracted
+typical-corner SPEF (commit bbe0cc0):
+
+.. code-block:: text
+
+   workload window from 640.4 us, 100.0% of pins annotated: cells 6.112 mW (sequential 1.769, combinational 0.664, clock 3.678), macros 0.481 mW
+   quarter  window from 513.4 us, 100.0% of pins annotated: cells 3.347 mW (sequential 0.750, combinational 0.222, clock 2.375), macros 0.080 mW
+   idle     window from 1192.4 us, 100.0% of pins annotated: cells 1.999 mW (sequential 0.222, combinational 0.005, clock 1.772), macros 0.003 mW
+   FAIL idle power: 1.999 mW, 32.7% of full load (6.112 mW), limit 15%
+   FAIL quarter power: 3.347 mW, 54.8% of full load (6.112 mW), limit 40%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Full load (mW)
+     - Idle share (goal 15%)
+     - Quarter share (goal 40%)
+   * - first pass, ``6_final.odb``
+     - 9.799
+     - 46.1%
+     - 63.3%
+   * - second pass, ``6_final.odb``
+     - 6.112
+     - 32.7%
+     - 54.8%
+
+The extracted wires add 0.65 mW to the clock at idle over the placement
+estimate, since the always-running trees reach across the logic band and down
+the channels. Neither target is met, and both stay open in the sign-off pending
+list. Meeting them needs the always-running part cut to about 0.5 mW: the SRAM
+clocks delayed once on the spine instead of in eight chains, the wake-up and
+synchronizer registers placed together so that their tree is short, and the
+macros' clocks gated with their wrappers.

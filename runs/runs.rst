@@ -165,6 +165,116 @@ yet.
      - not read
      - 0.775
      - not read
+   * - place-5
+     - 4114469
+     - placement
+     - +0.99
+     - 0
+     - not run
+     - not run
+     - not run
+     - not read
+     - 0.643
+     - 52%
+   * - cts-8
+     - 4114469
+     - clock tree
+     - +0.98
+     - 0
+     - +0.05 (slow), +0.04 (fast)
+     - not run
+     - not run
+     - not read
+     - not read
+     - not read
+   * - grt-5
+     - 4114469
+     - global route
+     - +0.40
+     - 0
+     - -0.37 (slow), -0.48 (fast) after diodes
+     - 0
+     - not run
+     - not read
+     - not read
+     - not read
+   * - drt-4
+     - 4114469
+     - detailed route
+     - -0.57
+     - not read
+     - -0.25 (slow), -0.15 (fast)
+     - 0
+     - 0 markers
+     - not read
+     - not read
+     - not read
+   * - eco-3
+     - 4114469
+     - timing ECO
+     - +0.938
+     - 0
+     - +0.061 (slow), -0.041 (fast)
+     - not read
+     - 0 markers
+     - not read
+     - not read
+     - not read
+   * - signoff-2
+     - 4114469
+     - sign-off
+     - +0.938
+     - 0
+     - -0.041 (fast)
+     - not run
+     - 0 (kit deck)
+     - 23,322 synthesized
+     - not read
+     - not read
+   * - eco-4, eco-5
+     - a8b6012
+     - timing ECO, two rounds
+     - +0.938
+     - 0
+     - +0.132 (slow), +0.051 (fast)
+     - not read
+     - 0 markers
+     - not read
+     - 0.730
+     - 55.0%
+   * - signoff-3
+     - a8b6012
+     - sign-off
+     - +0.938
+     - 0
+     - +0.051 (fast)
+     - not run
+     - 0 (kit deck)
+     - 23,322 synthesized
+     - 0.730
+     - 55.0%
+   * - eco-6, eco-7, slew-1
+     - bbe0cc0
+     - timing ECO, two rounds, electrical ECO
+     - +0.939
+     - 0
+     - +0.133 (slow), +0.051 (fast)
+     - not read
+     - 0 markers
+     - not read
+     - 0.730
+     - 55.0%
+   * - signoff-4
+     - bbe0cc0
+     - sign-off
+     - +0.939
+     - 0
+     - +0.051 (fast)
+     - not run
+     - 0 (kit deck)
+     - 23,322 synthesized
+     - 0.730
+     - 55.0%
 
 Rows cts-7 and grt-3 have propagated clocks, after repair at both corners,
 with placement and global-route parasitics. The global-route stage was still
@@ -182,6 +292,14 @@ than the one that ran eco-2, so ``make eco`` there can differ from eco-2 in
 detail. signoff-1 is the sign-off run on the database of eco-2, and its hold
 column gives the worst slack of each mode at the slow corner.
 
+The rows from place-5 on belong to the second pass (``runs/second_pass.rst``).
+eco-4 and eco-5 are the two ECO rounds at commit a8b6012. At commit bbe0cc0 the
+same two rounds ran again (eco-6 and eco-7), since the ECO stages had hashed the
+first round's SPEFs, whose date line changed when they were extracted again.
+Their figures equal those of eco-4 and eco-5 within 1 ps. The layout picture
+``runs/pde_final.png`` is written by ``make final`` (``build/pde/reports/6_final.png``)
+and copied here.
+
 The records below cover the runs that decided something.
 
 .. toctree::
@@ -194,3 +312,4 @@ The records below cover the runs that decided something.
    clock_tree
    routing
    signoff_pass1
+   second_pass
