@@ -127,3 +127,18 @@ that covers it.
      - A compressor write wins. ``band_fetch`` repeats the read and the lanes hold
        for that cycle, at most 160 cycles a block-row period.
      - ``collide``
+   * - R6
+     - The SRAM wrappers' registers move behind a clock gate, and the delay
+       that balances a gated branch moves after the gate. Cases worked: a
+       request in the first cycle after reset release with the gate closed, a
+       read whose data is used cycles later, back-to-back reads and writes, a
+       reset during a request, scan shift, and the gate's enable against a gate
+       clock 2.4 to 2.6 ns ahead of the registers.
+     - none found
+     - The enable holds ``req``, ``request_q`` and ``capture_q``, so every edge
+       that changes a register passes, and ``rdata`` loads only with
+       ``capture_q``. The thinnest enable path is ``u_luma``'s at +1.08 ns at
+       the slow corner, which only timing guards.
+     - Every bench run on the RTL and the final netlist, a comparison of the
+       new and old wrappers over 200,000 random cycles with 40 resets (scratch
+       bench, not kept), and signoff-4's slack

@@ -45,6 +45,10 @@ the ``clk_pix`` chain.
 Deliverables
 ------------
 
-The hand-off set is the GDS, the LEF abstract, Liberty at the slow and fast
-corners, the netlist, SPEF and the SDC of both modes. The block is not signed off
-yet, and the set is not built yet (see the README).
+The block is 2,164.80 x 1,665.23 um. ``make views`` writes the hand-off set to
+``build/pde/views``: the GDS, the LEF abstract, Liberty at the slow and fast
+corners (each written in a session with that corner alone loaded), the netlist,
+the SPEF of both corners and the functional SDC. The shift-mode SDC is
+``constraints/shift.sdc``. The installed sign-off command passes on this set's
+database, and the block still misses its idle and quarter-rate power targets
+(see the README).

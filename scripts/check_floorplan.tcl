@@ -81,10 +81,11 @@ check utilization {
 }
 
 check aspect_ratio {
-    set ratio [expr {double([$core dx]) / [$core dy]}]
+    set die [[ord::get_db_block] getDieArea]
+    set ratio [expr {double([$die dx]) / [$die dy]}]
     set target [setting ASPECT_RATIO]
-    expect {abs($ratio - $target) <= 0.01 * $target} [format "core is %.3f:1, not %s:1" $ratio $target]
-    format "core %.2f x %.2f um, %.3f:1" [microns [$core dx]] [microns [$core dy]] $ratio
+    expect {abs($ratio - $target) <= 0.01 * $target} [format "die is %.3f:1, not %s:1" $ratio $target]
+    format "die %.2f x %.2f um, %.3f:1" [microns [$die dx]] [microns [$die dy]] $ratio
 }
 
 check comb {
