@@ -46,6 +46,12 @@ extracted parasitics unless a row says otherwise. Run records are in `runs/`.
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff-4 |
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
+The SDC sets no slew limit on clock paths, so no clock-slew script is needed;
+`make clocks` reports the worst clock pin slew (0.083 ns at the slow corner).
+`make signoff` has not been run from a clean checkout yet. The second pass was
+built stage by stage in one build folder with the same Makefile, and a clean
+checkout's `make ci` placed the same 30,180 instances with the same 643,038 um2
+of cells.
 Open items and their causes stand in `signoff/pending`. The standard-cell power
 ratios miss because the clock trunk, the SRAM clock branch with its delay
 chains, and the tree of the ungated wake-up and synchronizer registers run at
