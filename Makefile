@@ -210,8 +210,9 @@ FINAL_CHECKS = OWN_ODB=$(BUILD)/6_final.odb OWN_SPEF=$(BUILD)/6_final_typ.spef
 signoff: views timing clocks
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks $(FINAL_CHECKS) || status=1; \
-	signoff run signoff/pde.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/pde.toml -j $(NUM_CORES) --record || status=1; \
 	echo "Sign-off report:      build/signoff/pde/report.json"; \
+	echo "Sign-off record:      runs/signoff.csv"; \
 	echo "Hand-off views:       $(VIEWS)"; \
 	echo "Timing reports:       $(BUILD)/reports/timing_*.rpt"; \
 	echo "Clock reports:        $(BUILD)/reports/clocks_*.rpt"; \

@@ -2,6 +2,7 @@
   "top": "pde",
   "files": [
     "rtl/clock_gate.sv",
+    "rtl/core_sleep.sv",
     "rtl/sync_bit.sv",
     "rtl/reset_sync.sv",
     "rtl/sram_256x64.sv",

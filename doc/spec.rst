@@ -493,8 +493,11 @@ signals cross the comb on Metal5. Nothing is drawn on TopMetal2.
 Clocking
 --------
 
-``clk_core`` enters at the mouth of ch2. Its trunk runs up ch2 into the logic
-band, and the register tree hangs below it. The SRAM clock pins are taken from
+``clk_core`` enters at the mouth of ch2 and reaches a clock gate, the core
+clock stop, at the foot of the trunk. Only the stop flag and the
+synchronizers (the core reset, the pixel reset and the FIFO's write pointer)
+take the clock before that gate. The trunk runs from the gate up ch2 into
+the logic band, and the register tree hangs below it. The SRAM clock pins are taken from
 the trunk about 1 ns ahead of the registers' mean arrival. The read path then
 has about 2 ns of margin (clock-to-DOUT is at most 6.77 ns at the slow corner),
 and the macros' address and data hold of up to 1.05 ns is covered by the
@@ -508,9 +511,22 @@ earlier clock than the registers. Each SRAM wrapper has a gate of its own, open
 from a request until the read data is captured. Synthesis adds gates on
 register banks below them. The gates' test enable is ``scan_en``.
 
+Each unit, the lane array and each SRAM wrapper reports ``quiet`` when its
+gate is closed and will stay closed, and every register that it clocks
+without a gate will keep its value in the next cycle. The FIFO's read side is
+quiet when it holds no beat and its pointers agree. When all of them are
+quiet, the stop flag rises at the next edge and the core clock stop closes, so
+the edge that it removes would have changed nothing. A beat that arrives
+while the clock is stopped changes the synchronized write pointer, which
+makes the FIFO report work and opens the gate one cycle later. The stop
+therefore adds at most one core cycle to the latency of the first beat after
+an idle period, and changes no result.
+
 Branches of the register tree are balanced with delay cells. Below a clock
 gate the delay cells follow the gate, so they stop with it. The macros' clock
-pins are not gated.
+pins hang below the core clock stop, which is the only gate above them. The
+registers before the stop are delayed to the registers' mean arrival, so
+their paths into the gated logic are timed like any other.
 
 The kit's fanout limit of 8 holds on clock nets too. Port registers sit within
 the sign-off tool's window around the mean arrival, so the port budgets count
@@ -522,9 +538,9 @@ Power
 The targets are standard-cell power of at most 15% of full load when idle, and
 at most 40% at a quarter of the frame rate. They are measured on the netlist
 with the activity of the testbench's ``idle``, ``quarter`` and ``workload`` runs.
-At idle every coarse gate and every SRAM wrapper gate is closed, so only the
-clock trunk up to the gates, the SRAM clock branch, the gate-enable flops and
-the synchronizers keep toggling. Static IR drop must
+At idle the core clock stop is closed, so only the clock port's net, the
+stop flag and the synchronizers keep toggling on ``clk_core``, together with
+the ``clk_pix`` tree. Static IR drop must
 stay within 3% of each rail.
 
 Test
@@ -543,3 +559,14 @@ RTL freeze
 The RTL is frozen at commit e49f81f, after the SRAM wrappers gained their clock
 gates. From then on an RTL change needs a reason from a report, a review or a
 failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change after the freeze
+     - Reason
+   * - The core clock stop (``core_sleep``) and the units' ``quiet`` outputs
+     - The idle power check on the signed-off second pass reported
+       ``FAIL idle power: 1.999 mW, 32.7% of full load (6.112 mW), limit 15%``
+       and ``FAIL quarter power: 3.347 mW, 54.8% of full load``. The clock
+       trunk, the SRAM branch and the ungated registers' tree ran at idle.

@@ -143,11 +143,27 @@ puts "Tied the SRAM inputs with $retied local tie cells"
 
 read_constraints
 
+# Find the core clock stop
+# The port feeds the stop gate and the few registers that must see every
+# edge (the stop flag and the synchronizers). The trunk starts at the gate.
+set port_net [[$block findBTerm clk_core] getNet]
+set port_gates {}
+foreach iterm [$port_net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $gate_cell} {
+        lappend port_gates [$iterm getInst]
+    }
+}
+if {[llength $port_gates] != 1} {
+    error "[llength $port_gates] clock gates on the clk_core port net, not one"
+}
+set root_gate [lindex $port_gates 0]
+set core_net [[$root_gate findITerm GCLK] getNet]
+puts "Core clock stop gate [$root_gate getName]"
+
 # Free the SRAM clock pins
 # The tree builder would put the SRAMs on one macro tree balanced against
 # the registers. They get their own branch from the trunk once the register
 # tree stands.
-set core_net [[$block findBTerm clk_core] getNet]
 set sram_pins {}
 foreach iterm [$core_net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -200,10 +216,19 @@ foreach iterm $sram_pins {
 set sram_row [expr {$sram_row / $strip_pins}]
 puts [format "Trunk at x %.1f: SRAM row %.1f, comb top %.1f, band centre %.1f" $trunk_x $sram_row $comb_top $band_centre]
 
+# Put the stop gate at the foot of the trunk
+$root_gate setLocation [dbu $trunk_x] [dbu [expr {[microns [$core yMin]] + 2}]]
+$root_gate setPlacementStatus PLACED
+
 # Build the trunk up ch2
 # Four buffers, about 400 um apart, reach the centre of the band.
 set trunk_levels [list [expr {[microns [$core yMin]] + 5}] [expr {([microns [$core yMin]] + $comb_top) / 2}] $comb_top $band_centre]
-set sinks [$core_net getITerms]
+set sinks {}
+foreach iterm [$core_net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+        lappend sinks $iterm
+    }
+}
 set net $core_net
 set trunk_nets {}
 foreach y $trunk_levels index [lsearch -all $trunk_levels *] {
@@ -268,9 +293,9 @@ puts "Moved $moved_gates clock gates to their loads"
 # Where a net clocks both gates and registers, the registers move behind a
 # buffer of their own, so that every branch below a net starts at one pin
 # and can be delayed as a whole.
-set parents [list $tap [[$block findBTerm clk_pix] getNet]]
+set parents [list $port_net $tap [[$block findBTerm clk_pix] getNet]]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $gate_cell} {
+    if {[[$inst getMaster] getName] eq $gate_cell && $inst ne $root_gate} {
         lappend parents [[$inst findITerm GCLK] getNet]
     }
 }
@@ -290,7 +315,9 @@ foreach net $parents {
             lappend registers $iterm
         }
     }
-    lappend tree_nets $net
+    if {$net ne $port_net} {
+        lappend tree_nets $net
+    }
     if {$gates == 0 || [llength $registers] == 0} {
         continue
     }
@@ -465,7 +492,7 @@ proc split_net {net} {
 # Their loads are grouped by place, and each group gets a buffer of its own.
 set split 0
 set added 0
-foreach root [list $tap [[$block findBTerm clk_pix] getNet]] {
+foreach root [list $port_net [[$block findBTerm clk_pix] getNet]] {
     foreach net [clock_nets $root] {
         set parts [split_net $net]
         if {$parts} {
@@ -566,7 +593,7 @@ proc register_spread {net} {
 
 # Balance twice, estimating the changed nets afresh after each pass, since
 # the resizer leaves the nets that lose a load with their old parasitics.
-foreach root [list $tap [[$block findBTerm clk_pix] getNet]] {
+foreach root [list $port_net [[$block findBTerm clk_pix] getNet]] {
     puts "Before balancing [$root getName]: [register_spread $root]"
     balance $root
     estimate_parasitics -placement

@@ -3,6 +3,7 @@ module channel_unit (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  output logic        quiet,
 
   input  logic        px_valid,
   output logic        px_ready,
@@ -228,6 +229,8 @@ module channel_unit (
     .test_en (scan_en),
     .gclk    (gated_clk)
   );
+
+  assign quiet = ~active & ~px_valid & ~busy;
 
   assign last_cell = {width_code, 5'd0} - 8'd1;
   assign last_group = {width_code, 4'd0} - 7'd1;

@@ -3,6 +3,7 @@ module compressor (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  output logic        quiet,
 
   input  logic        cell_valid,
   output logic        cell_ready,
@@ -144,6 +145,8 @@ module compressor (
     .test_en (scan_en),
     .gclk    (gated_clk)
   );
+
+  assign quiet = ~active & ~cell_valid & ~busy;
 
   // Transform the cell row of each block on the fly
   assign cx = cell_x[2:0];

@@ -5,6 +5,7 @@ module det_output #(
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
+  output logic                quiet,
   input  logic                backend_enable,
 
   input  logic                group_start,
@@ -39,6 +40,7 @@ module det_output #(
   localparam int COUNT = $clog2(ROOM + 1);
 
   logic               awake;
+  logic               awake_next;
   logic               output_clk;
 
   // Group drain
@@ -81,11 +83,14 @@ module det_output #(
   logic               port_load;
 
   // Stay awake while anything is held or due
+  assign awake_next = draining | taken | group_done | trailer_valid | (count != '0) | skid_valid | det_tvalid;
+  assign quiet = ~awake & ~awake_next & ~backend_enable;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       awake <= 1'b0;
     end else begin
-      awake <= draining | taken | group_done | trailer_valid | (count != '0) | skid_valid | det_tvalid;
+      awake <= awake_next;
     end
   end
 

@@ -5,6 +5,7 @@ module lane_array #(
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
+  output logic                quiet,
   input  logic                backend_enable,
 
   input  logic                group_start,
@@ -73,6 +74,9 @@ module lane_array #(
     .test_en (scan_en),
     .gclk    (array_clk)
   );
+
+  // The lanes' running flags hold until the next group start
+  assign quiet = ~backend_enable & ~|running & ~group_start;
 
   // Register the broadcast next to the lanes
   always_ff @(posedge array_clk or negedge rst_n) begin

@@ -28,6 +28,25 @@ module pde #(
   logic                core_rst_n;
   logic                pix_rst_n;
 
+  // Core clock stop
+  logic                clk_core_gated;
+  logic                core_quiet;
+  logic                fifo_quiet;
+  logic                decoder_quiet;
+  logic                channel_quiet;
+  logic                compressor_quiet;
+  logic                scheduler_quiet;
+  logic                lanes_quiet;
+  logic                output_quiet;
+  logic                luma_quiet;
+  logic                psum_quiet;
+  logic                dctacc_quiet;
+  logic                coef0_quiet;
+  logic                coef1_quiet;
+  logic                tree0_quiet;
+  logic                tree1_quiet;
+  logic                tree2_quiet;
+
   // Stream into the decoder
   logic                beat_valid;
   logic                beat_ready;
@@ -199,32 +218,48 @@ module pde #(
     .rst_out_n (pix_rst_n)
   );
 
+  // Stop the core clock tree while every unit and memory is quiet
+  assign core_quiet = fifo_quiet & decoder_quiet & channel_quiet & compressor_quiet & scheduler_quiet
+                    & lanes_quiet & output_quiet & luma_quiet & psum_quiet & dctacc_quiet
+                    & coef0_quiet & coef1_quiet & tree0_quiet & tree1_quiet & tree2_quiet;
+
+  core_sleep u_core_sleep (
+    .clk     (clk_core),
+    .rst_n   (core_rst_n),
+    .scan_en (scan_en),
+    .quiet   (core_quiet),
+    .gclk    (clk_core_gated)
+  );
+
   // Front end
   pix_fifo u_pix_fifo (
-    .clk_pix     (clk_pix),
-    .rst_pix_n   (pix_rst_n),
-    .clk_core    (clk_core),
-    .rst_core_n  (core_rst_n),
-    .scan_en     (scan_en),
-    .pix_tdata   (pix_tdata),
-    .pix_tdest   (pix_tdest),
-    .pix_tuser   (pix_tuser),
-    .pix_tlast   (pix_tlast),
-    .pix_tvalid  (pix_tvalid),
-    .pix_tready  (pix_tready),
-    .beat_valid  (beat_valid),
-    .beat_ready  (beat_ready),
-    .beat_data   (beat_data),
-    .beat_dest   (beat_dest),
-    .beat_user   (beat_user),
-    .beat_last   (beat_last),
-    .pixel_reset (pixel_reset)
+    .clk_pix        (clk_pix),
+    .rst_pix_n      (pix_rst_n),
+    .clk_core       (clk_core),
+    .clk_core_gated (clk_core_gated),
+    .rst_core_n     (core_rst_n),
+    .scan_en        (scan_en),
+    .quiet          (fifo_quiet),
+    .pix_tdata      (pix_tdata),
+    .pix_tdest      (pix_tdest),
+    .pix_tuser      (pix_tuser),
+    .pix_tlast      (pix_tlast),
+    .pix_tvalid     (pix_tvalid),
+    .pix_tready     (pix_tready),
+    .beat_valid     (beat_valid),
+    .beat_ready     (beat_ready),
+    .beat_data      (beat_data),
+    .beat_dest      (beat_dest),
+    .beat_user      (beat_user),
+    .beat_last      (beat_last),
+    .pixel_reset    (pixel_reset)
   );
 
   stream_decoder u_decoder (
-    .clk            (clk_core),
+    .clk            (clk_core_gated),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
+    .quiet          (decoder_quiet),
     .beat_valid     (beat_valid),
     .beat_ready     (beat_ready),
     .beat_data      (beat_data),
@@ -254,9 +289,10 @@ module pde #(
   );
 
   channel_unit u_channel (
-    .clk              (clk_core),
+    .clk              (clk_core_gated),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
+    .quiet            (channel_quiet),
     .px_valid         (px_valid),
     .px_ready         (px_ready),
     .px_kind          (px_kind),
@@ -300,9 +336,10 @@ module pde #(
   );
 
   compressor u_compressor (
-    .clk              (clk_core),
+    .clk              (clk_core_gated),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
+    .quiet            (compressor_quiet),
     .cell_valid       (cell_valid),
     .cell_ready       (cell_ready),
     .cell_kind        (cell_kind),
@@ -351,9 +388,10 @@ module pde #(
   window_scheduler #(
     .LANES (LANES)
   ) u_scheduler (
-    .clk              (clk_core),
+    .clk              (clk_core_gated),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
+    .quiet            (scheduler_quiet),
     .ev_valid         (ev_valid),
     .ev_ready         (ev_ready),
     .ev_kind          (ev_kind),
@@ -390,7 +428,7 @@ module pde #(
   );
 
   band_fetch u_band_fetch (
-    .clk            (clk_core),
+    .clk            (clk_core_gated),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .backend_enable (backend_enable),
@@ -456,9 +494,10 @@ module pde #(
   lane_array #(
     .LANES (LANES)
   ) u_lanes (
-    .clk             (clk_core),
+    .clk             (clk_core_gated),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
+    .quiet           (lanes_quiet),
     .backend_enable  (backend_enable),
     .group_start     (group_start),
     .group_lanes     (group_lanes),
@@ -483,9 +522,10 @@ module pde #(
   det_output #(
     .LANES (LANES)
   ) u_output (
-    .clk              (clk_core),
+    .clk              (clk_core_gated),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
+    .quiet            (output_quiet),
     .backend_enable   (backend_enable),
     .group_start      (group_start),
     .out_room         (out_room),
@@ -512,9 +552,10 @@ module pde #(
 
   // Memories
   sram_256x64 u_luma (
-    .clk   (clk_core),
+    .clk   (clk_core_gated),
     .rst_n (core_rst_n),
     .scan_en (scan_en),
+    .quiet   (luma_quiet),
     .req   (luma_req),
     .we    (luma_we),
     .addr  (luma_addr),
@@ -524,9 +565,10 @@ module pde #(
   );
 
   sram_512x64 u_psum (
-    .clk   (clk_core),
+    .clk   (clk_core_gated),
     .rst_n (core_rst_n),
     .scan_en (scan_en),
+    .quiet   (psum_quiet),
     .req   (psum_req),
     .we    (psum_we),
     .addr  (psum_addr),
@@ -536,9 +578,10 @@ module pde #(
   );
 
   sram_512x64 u_dctacc (
-    .clk   (clk_core),
+    .clk   (clk_core_gated),
     .rst_n (core_rst_n),
     .scan_en (scan_en),
+    .quiet   (dctacc_quiet),
     .req   (dctacc_req),
     .we    (dctacc_we),
     .addr  (dctacc_addr),
@@ -548,9 +591,10 @@ module pde #(
   );
 
   sram_512x64 u_coef0 (
-    .clk   (clk_core),
+    .clk   (clk_core_gated),
     .rst_n (core_rst_n),
     .scan_en (scan_en),
+    .quiet   (coef0_quiet),
     .req   (coef0_req),
     .we    (coef0_we),
     .addr  (coef0_addr),
@@ -560,9 +604,10 @@ module pde #(
   );
 
   sram_512x64 u_coef1 (
-    .clk   (clk_core),
+    .clk   (clk_core_gated),
     .rst_n (core_rst_n),
     .scan_en (scan_en),
+    .quiet   (coef1_quiet),
     .req   (coef1_req),
     .we    (coef1_we),
     .addr  (coef1_addr),
@@ -572,9 +617,10 @@ module pde #(
   );
 
   sram_512x64 u_tree0 (
-    .clk   (clk_core),
+    .clk   (clk_core_gated),
     .rst_n (core_rst_n),
     .scan_en (scan_en),
+    .quiet   (tree0_quiet),
     .req   (tree0_req),
     .we    (tree0_we),
     .addr  (tree0_addr),
@@ -584,9 +630,10 @@ module pde #(
   );
 
   sram_512x64 u_tree1 (
-    .clk   (clk_core),
+    .clk   (clk_core_gated),
     .rst_n (core_rst_n),
     .scan_en (scan_en),
+    .quiet   (tree1_quiet),
     .req   (tree1_req),
     .we    (tree1_we),
     .addr  (tree1_addr),
@@ -596,9 +643,10 @@ module pde #(
   );
 
   sram_512x64 u_tree2 (
-    .clk   (clk_core),
+    .clk   (clk_core_gated),
     .rst_n (core_rst_n),
     .scan_en (scan_en),
+    .quiet   (tree2_quiet),
     .req   (tree2_req),
     .we    (tree2_we),
     .addr  (tree2_addr),

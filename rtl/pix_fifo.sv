@@ -3,8 +3,10 @@ module pix_fifo (
   input  logic       clk_pix,
   input  logic       rst_pix_n,
   input  logic       clk_core,
+  input  logic       clk_core_gated,
   input  logic       rst_core_n,
   input  logic       scan_en,
+  output logic       quiet,
 
   input  logic [7:0] pix_tdata,
   input  logic [1:0] pix_tdest,
@@ -143,7 +145,12 @@ module pix_fifo (
   assign load = pix_released & (read_gray != write_gray_sync) & (~beat_valid | beat_ready);
   assign read_count_next = read_count + 5'd1;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  // Hold the read side while the FIFO is empty and settled
+  // The synchronizers stay on the free clock, so a beat that arrives while
+  // the core clock is stopped wakes it one cycle later.
+  assign quiet = ~beat_valid & (read_gray == write_gray_sync) & (pix_released | (read_gray == 5'd0));
+
+  always_ff @(posedge clk_core_gated or negedge rst_core_n) begin
     if (!rst_core_n) begin
       read_count <= '0;
       read_gray <= '0;
@@ -165,7 +172,7 @@ module pix_fifo (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_core_gated) begin
     if (load) begin
       {beat_last, beat_user, beat_dest, beat_data} <= entries[read_count[3:0]];
     end

@@ -3,6 +3,7 @@ module sram_512x64 (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  output logic        quiet,
   input  logic        req,
   input  logic        we,
   input  logic [8:0]  addr,
@@ -25,6 +26,7 @@ module sram_512x64 (
   // Every register here holds its value without a request, and the three
   // flags fall back to zero within two cycles of the last one.
   assign active = req | request_q | capture_q;
+  assign quiet = ~active;
 
   clock_gate u_gate (
     .clk     (clk),

@@ -3,6 +3,7 @@ module stream_decoder (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  output logic        quiet,
 
   input  logic        beat_valid,
   output logic        beat_ready,
@@ -153,6 +154,9 @@ module stream_decoder (
     .test_en (scan_en),
     .gclk    (gated_clk)
   );
+
+  // Hold the gate and the frame count while nothing is due
+  assign quiet = ~active & ~active_next & ~frame_closed;
 
   // Count the frames in the front end on the free clock. The close pulse may come
   // while the decoder's clock is stopped.

@@ -5,6 +5,7 @@ module window_scheduler #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  output logic             quiet,
 
   input  logic             ev_valid,
   output logic             ev_ready,
@@ -58,6 +59,9 @@ module window_scheduler #(
   localparam logic [2:0] TRAILER = 3'd6;
 
   logic             awake;
+  logic             awake_next;
+  logic             backend_idle_next;
+  logic [2:0]       ring_steady;
   logic             scheduler_clk;
 
   // Event queue and frame contexts
@@ -125,11 +129,13 @@ module window_scheduler #(
   logic [21:0]      busy;
 
   // Wake the scheduler for any event or work in hand
+  assign awake_next = ev_valid | (queue_count != 4'd0) | ((state != IDLE) & (state != WAIT)) | active | prepared;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       awake <= 1'b0;
     end else begin
-      awake <= ev_valid | (queue_count != 4'd0) | ((state != IDLE) & (state != WAIT)) | active | prepared;
+      awake <= awake_next;
     end
   end
 
@@ -406,6 +412,7 @@ module window_scheduler #(
 
     assign written = ring_seen[o] & ~ring_req[o];
     assign credits_next = credits[o] - {1'b0, written} + {1'b0, free[o]};
+    assign ring_steady[o] = (ring_seen[o] == ring_req[o]) & (credits_next == credits[o]) & (ring_grant[o] == (credits_next != 2'd0));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -427,8 +434,12 @@ module window_scheduler #(
       backend_idle <= 1'b1;
     end else begin
       backend_enable <= awake ? (prepared_next | active_next) : (prepared | active);
-      backend_idle <= (state == IDLE) & (queue_count == 4'd0) & ~ev_valid;
+      backend_idle <= backend_idle_next;
     end
   end
+
+  // Hold every free-clock register while nothing is due
+  assign backend_idle_next = (state == IDLE) & (queue_count == 4'd0) & ~ev_valid;
+  assign quiet = ~awake & ~awake_next & ~backend_enable & (backend_idle == backend_idle_next) & (&ring_steady);
 
 endmodule
