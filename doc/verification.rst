@@ -143,9 +143,10 @@ check nothing in functional mode that the other runs do not.
 Coverage and mutants
 --------------------
 
-All runs together reach every line and branch of the RTL (1,414 lines and 760
-branches, sign-off coverage at commit f61dbf5). The sign-off mutant check
-catches 29 of 30 mutants over all modules and 19 of 20 in control logic.
+All runs together reach every line and branch of the RTL (1,419 lines and 762
+branches, sign-off coverage at commit 3cff730). At that commit the sign-off
+mutant check catches 26 of 30 mutants over all modules and 18 of 20 in control
+logic.
 
 The mutant of ``det_output`` in which ``taken`` is never reset is caught by
 ``+case=reset_core``. When a core reset falls while ``taken`` is high, the flop
@@ -155,27 +156,55 @@ counts one place more than it has, so the fifteenth trailer of a round is
 written over a record that has not left, and the run fails at the first
 trailer out of order.
 
-Two survivors remain. Neither can be seen at the ports under the
-specification, so neither has a run:
+Six mutants survive the testbench. Four of them only keep the core clock
+stop open, which no port shows. The testbench may not reach inside the
+design, so the project's own clock stop check (``make own-clock-stop-rtl``,
+below) is their test. It was run on the sign-off tool's mutated netlist with
+each survivor switched on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Testbench
+     - Own clock stop check (idle run, limit 2%)
+   * - none
+     - pass
+     - pass, 2 of 93,357 core clock edges passed the stop
+   * - 8: ``u_lanes.quiet`` inverted in ``core_quiet``
+     - pass
+     - FAIL, 93,357 of 93,357 edges passed
+   * - 10: ``~backend_enable`` inverted in the lane array's ``quiet``
+     - pass
+     - FAIL, 93,357 of 93,357 edges passed
+   * - 12: the stop gate's enable stuck at 1
+     - pass
+     - FAIL, 93,357 of 93,357 edges passed
+   * - 29: ``count[0]`` stuck at 1 in ``det_output``'s ``awake_next``
+     - pass
+     - FAIL, 93,357 of 93,357 edges passed
+   * - 110: ``active`` stuck at 0 in the channel unit's ``quiet``
+     - pass
+     - pass, 2 of 93,357 edges passed
+   * - 95: ``group_done`` stuck at 0 in the scheduler's group start
+     - pass
+     - pass, 2 of 93,319 edges passed
+
+Mutants 110 and 95 cannot be seen at the ports under the specification, so
+neither has a run:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no run catches it
-   * - ``compressor``: ``state == TAKE`` stuck at 1 (``take_cell``)
-     - The mutant differs only in a cycle in which a cell is offered while the
-       state is not TAKE. The state leaves TAKE on a frame start, for
-       START_SEND and START_TAKE, and the channel unit holds that start on its
-       port until START_TAKE takes it, so no cell is offered then. It also
-       leaves TAKE on a frame end, for CLOSE and END_SEND. After a frame end
-       the channel unit offers nothing until the next frame's first pixel, and
-       it loads that pixel's start only when it is idle and its output register
-       is empty, so every later cell follows a start that has been taken. Both
-       units clear on the same core reset. The mutant is therefore equivalent
-       in the whole design. The tool's proof cuts the channel unit away and
-       treats the compressor's inputs as free, so it cannot show this.
-   * - ``window_scheduler``: ``group_done`` stuck at 0 in the group start
+   * - 110: ``channel_unit``: ``active`` stuck at 0 in ``quiet``
+     - The mutant reports quiet when the enable flop is high while its next
+       value is low. The stop flag rises only at the next edge, and that edge
+       still passes the stop, so the flop falls to zero before the clock
+       stops. The term is therefore redundant, and the mutant is equivalent in
+       the whole design.
+   * - 95: ``window_scheduler``: ``group_done`` stuck at 0 in the group start
      - A prepared group starts in the cycle after ``group_done`` instead of in
        the same cycle. It holds the lanes for as many cycles and decides the
        same windows, so the records, their order and every compared trailer
@@ -185,12 +214,25 @@ specification, so neither has a run:
        held, so the extra cycle between groups is not in it. It moves by a few
        cycles where the later starts shift compressor writes against
        ``band_fetch`` reads (82,797 cycles with the mutant against 82,801 in
-       the workload), and the specification leaves that field to timing. The specification gives no cycle timing for a
-       group start or a record, and one cycle a group is about 0.2 cycles a
-       window position against the 31 used and the budget of 77, so no pixel
-       waits either. Only a cycle-exact reference could tell the two apart.
+       the workload), and the specification leaves that field to timing. The
+       specification gives no cycle timing for a group start or a record, and
+       one cycle a group is about 0.2 cycles a window position against the 31
+       used and the budget of 77, so no pixel waits either. Only a cycle-exact
+       reference could tell the two apart.
+
+The mutated netlist and the build of the clock stop testbench on it come from
+the sign-off tool's working folder, so that run is not part of ``make``.
 
 Test mode bypasses only the two ``reset_sync`` instances. The synchronizers that
 carry each reset into the other side of ``pix_fifo`` stay in the path in test
 mode, and the testbench keeps its allowance of up to three ``clk_pix`` edges
 there.
+
+Core clock stop
+---------------
+
+``make own-clock-stop-rtl`` runs the ``idle`` case on the RTL and counts the
+``clk_core`` edges after the first trailer, and how many of them pass the core
+clock stop. It fails when more than 2% pass. ``make own-clock-stop-netlist``
+runs the same on the netlist written from a database (``OWN_ODB``). Both stand
+in ``make own-checks``. On the RTL at commit 3cff730, 2 of 93,357 edges pass.

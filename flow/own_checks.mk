@@ -28,7 +28,8 @@ SRAM_MODELS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/verilog/$(sram).v) \
 LIBERTY_MODELS = $(OWN)/liberty_cells.v tb/clock_gate_cell.v
 VERILATOR_FLAGS = --binary --timing -j $(OWN_THREADS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL
 
-OWN_CHECKS = own-xcheck-rtl own-xcheck-netlist own-utilization own-gating own-layers own-scan own-power
+OWN_CHECKS = own-xcheck-rtl own-xcheck-netlist own-utilization own-gating own-layers own-scan own-clock-stop-rtl \
+    own-clock-stop-netlist own-power
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -101,6 +102,30 @@ $(OWN_RUN)/scan/Vscan_tb: tb/scan_tb.sv $(OWN_NETLIST) $(LIBERTY_MODELS)
 own-scan: $(OWN_RUN)/scan/Vscan_tb $(OWN_RUN)/scan_chains.args
 	$(OWN_RUN)/scan/Vscan_tb $$(cat $(OWN_RUN)/scan_chains.args) | tee $(OWN)/logs/scan.log
 	@grep -q "^SCAN PASS" $(OWN)/logs/scan.log
+
+# Core clock stop after a frame
+# The idle run's edges of clk_core after the first trailer, and the share of
+# them that pass the core clock stop.
+CLOCK_STOP_PCT = 2
+
+$(OWN)/clock_stop_rtl/Vclock_stop_tb: tb/pde_tb.sv tb/clock_stop_tb.sv $(VERILOG_FILES) tb/clock_gate_cell.v
+	@mkdir -p $(OWN)/logs
+	@echo "Building the clock stop testbench on the RTL, log in $(OWN)/logs/clock_stop_rtl_build.log"
+	@verilator $(VERILATOR_FLAGS) --top-module clock_stop_tb --Mdir $(@D) $^ $(SRAM_MODELS) \
+	    > $(OWN)/logs/clock_stop_rtl_build.log 2>&1 || { tail -20 $(OWN)/logs/clock_stop_rtl_build.log; exit 1; }
+
+$(OWN_RUN)/clock_stop/Vclock_stop_tb: tb/pde_tb.sv tb/clock_stop_tb.sv $(OWN_NETLIST) $(LIBERTY_MODELS)
+	@mkdir -p $(OWN)/logs
+	@echo "Building the clock stop testbench on $(OWN_NETLIST), log in $(OWN)/logs/clock_stop_netlist_build.log"
+	@verilator $(VERILATOR_FLAGS) -DNETLIST --top-module clock_stop_tb --Mdir $(@D) $^ $(SRAM_MODELS) \
+	    > $(OWN)/logs/clock_stop_netlist_build.log 2>&1 || { tail -20 $(OWN)/logs/clock_stop_netlist_build.log; exit 1; }
+
+own-clock-stop-rtl: $(OWN)/clock_stop_rtl/Vclock_stop_tb
+own-clock-stop-netlist: $(OWN_RUN)/clock_stop/Vclock_stop_tb
+own-clock-stop-rtl own-clock-stop-netlist: own-clock-stop-%:
+	$< +case=idle +limit_pct=$(CLOCK_STOP_PCT) | tee $(OWN)/logs/clock_stop_$*.log
+	@grep -q "^BENCH PASS" $(OWN)/logs/clock_stop_$*.log || { echo "the idle run failed"; exit 1; }
+	@grep -q "^CLOCK STOP PASS" $(OWN)/logs/clock_stop_$*.log
 
 # Power at idle and quarter rate against full load
 # Each run opens its activity window at the first frame, or for idle at
