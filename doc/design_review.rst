@@ -142,3 +142,23 @@ that covers it.
      - Every bench run on the RTL and the final netlist, a comparison of the
        new and old wrappers over 200,000 random cycles with 40 resets (scratch
        bench, not kept), and signoff-4's slack
+   * - R7
+     - A clock gate at the foot of the trunk stops every register and macro
+       below it while all units report quiet. Cases worked: a beat that
+       reaches the FIFO's synchronizer in the cycle the stop closes, a pixel
+       reset while stopped, a core reset while stopped, a unit whose enable
+       flop is high while its next value is low, the ring credits that fall
+       while the scheduler sleeps, output back-pressure with records held, and
+       scan shift.
+     - low: the first beat after an idle period waits one more core cycle
+     - Each ``quiet`` covers the unit's gate enable and every register it
+       clocks without a gate, so the edge that the stop removes changes
+       nothing. A beat that arrives while stopped changes the synchronized
+       write pointer, which is on the free clock, and the stop opens one cycle
+       later. Resets act through the asynchronous reset pins, and the stop
+       flag resets open. ``scan_en`` opens the stop as it opens every gate.
+       The stop flag and the synchronizers are delayed to the registers' mean
+       arrival, so their paths into the gated logic are timed as usual.
+     - Every bench run on the RTL and the final netlist, the own clock stop
+       check on both, and signoff-5's slack (quiet to the stop flag and the
+       flag to the gate met at the slow corner)

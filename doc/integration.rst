@@ -45,10 +45,10 @@ the ``clk_pix`` chain.
 Deliverables
 ------------
 
-The block is 2,164.80 x 1,665.23 um. ``make views`` writes the hand-off set to
+The block is 2,165.28 x 1,665.60 um. ``make views`` writes the hand-off set to
 ``build/pde/views``: the GDS, the LEF abstract, Liberty at the slow and fast
 corners (each written in a session with that corner alone loaded), the netlist,
 the SPEF of both corners and the functional SDC. The shift-mode SDC is
 ``constraints/shift.sdc``. The installed sign-off command passes on this set's
-database, and the block still misses its idle and quarter-rate power targets
-(see the README).
+database, and the own checks on it, the idle and quarter-rate power among
+them, pass (see the README).

@@ -449,9 +449,10 @@ stage sizes the core from the synthesized netlist:
    core area = that sum / 0.56, inside a die of 1.3:1 with 25 um margins
 
 The growth of 38% is the one measured from this estimate to the first routed
-database. For the frozen RTL this gives a core of 2,114.88 x 1,610.28 um
-(3.406 mm2) inside a die of 2,164.80 x 1,665.23 um, which is the block's
-outline.
+database. For the RTL with the core clock stop this gives a core of
+2,115.36 x 1,610.28 um (3.406 mm2) inside a die of 2,165.28 x 1,665.60 um,
+which is the block's outline. The frozen RTL before that change gave a die
+0.48 um narrower.
 
 The SRAMs block Metal1 to Metal4 and have every pin on one long edge, and Metal5
 runs horizontally, so a strip laid flat would be a wall that no signal crosses.
@@ -538,9 +539,9 @@ Power
 The targets are standard-cell power of at most 15% of full load when idle, and
 at most 40% at a quarter of the frame rate. They are measured on the netlist
 with the activity of the testbench's ``idle``, ``quarter`` and ``workload`` runs.
-At idle the core clock stop is closed, so only the clock port's net, the
-stop flag and the synchronizers keep toggling on ``clk_core``, together with
-the ``clk_pix`` tree. Static IR drop must
+At idle the core clock stop is closed, so on ``clk_core`` only the port's net,
+the stop flag, the synchronizers and the delay cells in front of them keep
+toggling, together with the ``clk_pix`` tree. Static IR drop must
 stay within 3% of each rail.
 
 Test

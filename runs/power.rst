@@ -154,3 +154,69 @@ list. Meeting them needs the always-running part cut to about 0.5 mW: the SRAM
 clocks delayed once on the spine instead of in eight chains, the wake-up and
 synchronizer registers placed together so that their tree is short, and the
 macros' clocks gated with their wrappers.
+
+Core clock stop
+---------------
+
+The cell-by-cell reading above left the clock trunk, the SRAM branch and the
+tree of the ungated registers as the idle power, and none of them could be
+made small enough while they ran. Commit 3cff730 stops them instead. A clock
+gate at the foot of the trunk (``core_sleep``) closes one cycle after every
+unit, the lane array, the FIFO's read side and each SRAM wrapper report
+quiet, and only the stop flag and the synchronizers keep the port's clock
+(see the specification, Clocking). The bench runs pass unchanged, and the
+project's clock stop check counts 2 of the idle run's 93,357 core clock edges
+after the first trailer passing the gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database (commit 3cff730)
+     - Parasitics
+     - Full load (mW)
+     - Idle (mW)
+     - Idle share (goal 15%)
+     - Quarter rate (mW)
+     - Quarter share (goal 40%)
+   * - ``4_cts.odb``
+     - placement
+     - 4.872
+     - 0.332
+     - 6.8%
+     - 1.795
+     - 36.8%
+   * - ``5_2_route.odb``
+     - extracted, typical
+     - 5.894
+     - 0.480
+     - 8.1%
+     - 2.216
+     - 37.6%
+   * - ``6_final.odb`` (signoff-5)
+     - extracted, typical
+     - 5.890
+     - 0.472
+     - 8.0%
+     - 2.209
+     - 37.5%
+
+At idle the clock group now takes 0.36 mW (routed), most of it the port's
+net and the delay cells that hold the stop flag and the synchronizers at the
+registers' mean arrival. The quarter-rate share now follows the bench's duty
+rather than the clock tree: in the routed figures the quarter run's
+sequential and combinational power are 38% and 33% of full load.
+
+``make own-checks`` on the final database of the clean-checkout ``make signoff``
+run (commit 3cff730):
+
+.. code-block:: text
+
+   workload window from 640.4 us, 100.0% of pins annotated: cells 5.890 mW (sequential 1.760, combinational 0.684, clock 3.446), macros 0.426 mW
+   quarter  window from 513.4 us, 100.0% of pins annotated: cells 2.209 mW (sequential 0.673, combinational 0.227, clock 1.310), macros 0.037 mW
+   idle     window from 1192.4 us, 100.0% of pins annotated: cells 0.472 mW (sequential 0.112, combinational 0.005, clock 0.356), macros 0.003 mW
+   PASS idle power: 0.472 mW, 8.0% of full load (5.890 mW), limit 15%
+   PASS quarter power: 2.209 mW, 37.5% of full load (5.890 mW), limit 40%
+
+Both targets are met, and their rows have left the sign-off pending list. The
+quarter-rate share has 2.5 points of margin, so a later change that adds
+clock-tree power above the units' gates needs this check again.

@@ -275,6 +275,28 @@ yet.
      - 23,322 synthesized
      - 0.730
      - 55.0%
+   * - cts-9 (core clock stop)
+     - 3cff730
+     - clock tree
+     - +0.35
+     - 0
+     - +0.07 (slow), +0.02 (fast)
+     - not run
+     - not run
+     - not read
+     - 1.87 with macros
+     - 55%
+   * - signoff-5 (clean checkout)
+     - 3cff730
+     - sign-off
+     - +0.257
+     - 0
+     - +0.051 (fast)
+     - not run
+     - 0 (kit deck)
+     - 35,699 placed
+     - 0.731
+     - 55.0%
 
 Rows cts-7 and grt-3 have propagated clocks, after repair at both corners,
 with placement and global-route parasitics. The global-route stage was still
@@ -296,9 +318,13 @@ The rows from place-5 on belong to the second pass (``runs/second_pass.rst``).
 eco-4 and eco-5 are the two ECO rounds at commit a8b6012. At commit bbe0cc0 the
 same two rounds ran again (eco-6 and eco-7), since the ECO stages had hashed the
 first round's SPEFs, whose date line changed when they were extracted again.
-Their figures equal those of eco-4 and eco-5 within 1 ps. The layout picture
-``runs/pde_final.png`` is written by ``make final`` (``build/pde/reports/6_final.png``)
-and copied here.
+Their figures equal those of eco-4 and eco-5 within 1 ps. cts-9 is the clock-tree stage with the core clock stop (commit 3cff730), with
+placement parasitics. signoff-5 is ``make signoff`` from a clean clone of commit
+3cff730: every stage from synthesis to GDS, the hand-off views, the own checks
+and the whole sign-off run with ``--record`` (SIGNOFF PASS, 28 passed; the lock
+comparison did not apply outside the working checkout). It took 100 minutes on
+8 threads. The layout picture ``runs/pde_final.png`` is written by
+``make final`` (``build/pde/reports/6_final.png``) and copied here from that run.
 
 The records below cover the runs that decided something.
 
@@ -313,3 +339,4 @@ The records below cover the runs that decided something.
    routing
    signoff_pass1
    second_pass
+   clean_signoff
