@@ -33,8 +33,16 @@ The sign-off tool's lines, in the order printed:
 The other 18 checks passed as well (design, size, structure, bench, placement,
 antenna, coverage, crossings, equiv, grid, parasitics, corners, constrained,
 clocks, sdc, exceptions, macros, routing, goals). The clone stood apart from the source of the locked limits, so the lock
-check reported not applicable there. ``signoff run signoff/pde.toml --only lock`` in the working checkout
-passes (2 of 2 items).
+check reported not applicable there. The final database was then copied into
+the working checkout's build folder, and the whole run repeated there
+(signoff-6, commit 1155796) gave the same figures with the lock compared:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   SIGNOFF PASS pde: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+
 
 The own checks of the same run all passed:
 

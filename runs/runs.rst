@@ -297,6 +297,17 @@ yet.
      - 35,699 placed
      - 0.731
      - 55.0%
+   * - signoff-6 (same database, lock compared)
+     - 1155796
+     - sign-off
+     - +0.257
+     - 0
+     - +0.051 (fast)
+     - not run
+     - 0 (kit deck)
+     - 35,699 placed
+     - 0.731
+     - 55.0%
 
 Rows cts-7 and grt-3 have propagated clocks, after repair at both corners,
 with placement and global-route parasitics. The global-route stage was still

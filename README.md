@@ -51,8 +51,9 @@ The design is one flat level, so flat timing across a hierarchy does not apply.
 The SDC sets no slew limit on clock paths, so no clock-slew script is needed;
 `make clocks` reports the worst clock pin slew (0.087 ns at the slow corner).
 The clean checkout stood apart from the source of the locked limits, so
-signoff-5 did not compare them (not applicable); `signoff run --only lock` in
-the working checkout passes.
+signoff-5 did not compare them (not applicable). The whole run repeated on the
+same database in the working checkout (signoff-6) compares them and gives
+`SIGNOFF PASS pde: 29 passed` with the same figures.
 The core clock stop check (`make own-clock-stop-netlist`) came after
 commit 3cff730 and was run on the same final database separately: 2 of the
 idle run's 93,357 core clock edges pass the stop. Four mutants of the stop's
