@@ -42,9 +42,7 @@ the working checkout's build folder, and the whole run repeated there
    PASS  lock         2 of 2 items passed, 0 s
    SIGNOFF PASS pde: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-
-
-The own checks of the same run all passed:
+The own checks of the clean run all passed:
 
 .. code-block:: text
 
