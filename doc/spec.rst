@@ -445,14 +445,37 @@ stage sizes the core from the synthesized netlist:
 
 .. code-block:: text
 
-   cells after scan and ties x 1.38 (tree and repair) + 1.144 mm2 of macros
+   cells after scan and ties x 1.311 (tree and repair) + 1.144 mm2 of macros
    core area = that sum / 0.56, inside a die of 1.3:1 with 25 um margins
 
-The growth of 38% is the one measured from this estimate to the first routed
-database. For the RTL with the core clock stop this gives a core of
-2,115.36 x 1,610.28 um (3.406 mm2) inside a die of 2,165.28 x 1,665.60 um,
-which is the block's outline. The frozen RTL before that change gave a die
-0.48 um narrower.
+The growth factor is measured on the final database of signoff-5 (commit
+3cff730), the first routed build of the frozen RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell area
+     - um2
+   * - Synthesized cells, ABC buffers removed
+     - 462,605
+   * - Scan twins in place of plain flops
+     - 88,412
+   * - Tie cells, one for every 8 tied pins
+     - 6,539
+   * - Floorplan estimate
+     - 557,556
+   * - Final database (tree, repair, hold and antenna cells, no fill)
+     - 731,152
+   * - Growth
+     - 31.1%
+
+With 1.144 mm2 of macros, 56% gives a core of 3.348 mm2. Held to a 1.3:1 die
+with 25 um margins, that is a core of about 2,094 x 1,599 um inside a die of
+about 2,144 x 1,649 um. Snapped to sites and rows, the core is 2,093.76 x
+1,595.16 um (3.340 mm2) from (24.96, 26.46) um, and the die is 2,143.68 x
+1,648.98 um (3.535 mm2), under the outline goal of 3.54 mm2 in the locked
+limits. The RTL with the core clock stop is the frozen RTL here. The first
+outline, sized with an allowance of 38%, was 2,165.28 x 1,665.60 um.
 
 The SRAMs block Metal1 to Metal4 and have every pin on one long edge, and Metal5
 runs horizontally, so a strip laid flat would be a wall that no signal crosses.
@@ -477,12 +500,12 @@ south edge, with their pins facing each other across shared vertical channels:
 
 DCTACC and COEF0, COEF1 and TREE0, and TREE1 and TREE2 stand back to back with a
 10 um gap. The comb needs ``7 x 191.34 + 3 x 10 + 3 x 130 + 80 = 1,839`` um at the
-least, and the spare width of the core is spread over the channels (206 um for
-ch1 to ch3 and 127 um for ch4 in the frozen floorplan). LUMA lies unrotated in the
+least, and the spare width of the core is spread over the channels (200.4 um for
+ch1 to ch3 and 123.3 um for ch4). LUMA lies unrotated in the
 north-west corner with its pins facing south, above the front end. Every macro
 has a 10 um halo, and a 40% partial blockage over each channel keeps the placer
 to the capture flops and input registers there. The logic band above the comb,
-about 700 um tall, holds the front end in the west next to the ``pix_*`` pins,
+about 690 um tall, holds the front end in the west next to the ``pix_*`` pins,
 ``band_fetch`` and the lanes in the middle, and ``det_output`` at the north edge.
 
 The power grid has Metal1 rails, horizontal Metal5 straps (2.2 um every 75.6 um)

@@ -46,9 +46,10 @@ export CLOCK_GATE_MIN_FLOPS = 4
 export PLACE_SITE = CoreSite
 export REMOVE_ABC_BUFFERS = 1
 export TARGET_UTILIZATION = 56
-# The first routed pass grew the cells by 38% from the floorplan's
-# estimate with scan and ties (0.557 mm2) to the final database (0.768 mm2).
-export CELL_GROWTH = 38
+# Growth of the cell area from the floorplan's estimate (synthesized cells,
+# scan twins and ties: 0.462 + 0.088 + 0.007 = 0.558 mm2) to the final
+# database after the tree, repair, hold and antenna cells (0.731 mm2, signoff-5)
+export CELL_GROWTH = 31.1
 export ASPECT_RATIO = 1.3
 export DIE_MARGIN = 25
 export CHANNEL_WIDTH = 130

@@ -47,9 +47,9 @@ puts [format "Logic: %d cells, %.0f um2, %d flops, macros %.0f um2" $cells $cell
 # Scan swaps every flop for its twin, and placement gives every TIE_FANOUT
 # tied pins (reset-less flops, SRAM test inputs) a tie cell. The clock tree and
 # repair then add CELL_GROWTH percent. Utilization counts cells and macros
-# over the core. For example, 0.462 mm2 of logic, 0.088 of scan and 0.007
-# of ties grow by 38% to 0.768 mm2, and with 1.144 mm2 of macros a 56% core
-# is 3.41 mm2, or 2,116 x 1,613 um inside a 1.3:1 die.
+# over the core. For example, 0.463 mm2 of logic, 0.088 of scan and 0.007
+# of ties grow by 31.1% to 0.731 mm2, and with 1.144 mm2 of macros a 56% core
+# is 3.348 mm2, or about 2,094 x 1,599 um inside a 1.3:1 die.
 puts [format "Scan twins add %.0f um2, tie cells %.0f um2" $scan_area $tie_area]
 set final_cell_area [expr {($cell_area + $scan_area + $tie_area) * (1 + $::env(CELL_GROWTH) / 100.0)}]
 set core_area [expr {($final_cell_area + $macro_area) / ($::env(TARGET_UTILIZATION) / 100.0)}]

@@ -15,7 +15,7 @@ OWN_OPENROAD = openroad -no_splash -exit -threads $(OWN_THREADS)
 OWN_PYTHON = $(or $(PYTHON_EXE),python3)
 
 # Targets of the specification
-UTILIZATION_TOLERANCE = 2
+UTILIZATION_TOLERANCE = 1
 GATED_FLOPS_PCT = 90
 IDLE_POWER_PCT = 15
 QUARTER_POWER_PCT = 40

@@ -55,3 +55,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_window_cycles"
 max = 77
+
+# Outline at the frozen RTL: cells and macros at 56% of the core, die 1.3:1
+# (0.731 mm2 of cells and 1.144 mm2 of macros give a 3.348 mm2 core and a
+# die of about 2,144 x 1,649 um with 25 um margins)
+[[goal]]
+figure = "die_area_um2"
+max = 3540000
