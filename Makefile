@@ -57,7 +57,7 @@ cts_files = $(BUILD)/3_place.odb $(SDC_FILE) flow/common.tcl flow/cts.tcl
 cts_settings = CLOCK_GATE_CELL MACRO_HALO CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_ROOT_BUFFER CTS_BUFFERS \
     TRUNK_BUFFER CLOCK_PAD_BUFFER CLOCK_DELAY_CELLS CLOCK_BALANCE_TOLERANCE SRAM_CLOCK_LEAD SRAM_BRANCH_BUFFER \
     SRAM_BRANCH_SPACING SETUP_MARGIN HOLD_MARGIN CLOCK_SLEW_LIMIT CLOCK_MAX_FANOUT CLOCK_SPLIT_BUFFER CLOCK_GROUP_SIZE \
-    CLOCK_GROUP_SPAN CLOCK_LEAF_SPAN CLOCK_GATE_SPAN
+    CLOCK_GROUP_SPAN CLOCK_LEAF_SPAN CLOCK_CLONE_SPAN
 
 grt_files = $(BUILD)/4_cts.odb $(SDC_FILE) flow/common.tcl flow/grt.tcl
 grt_settings = MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS GRT_CONGESTION_ITERATIONS SETUP_MARGIN HOLD_MARGIN \
@@ -176,7 +176,7 @@ $(BUILD)/%_slow.spef $(BUILD)/%_typ.spef $(BUILD)/%_fast.spef &: $(BUILD)/%.odb 
 MODES = func shift
 FINAL_SPEFS = $(foreach corner,$(CORNERS) typ,$(BUILD)/6_final_$(corner).spef)
 
-.PHONY: timing clocks views signoff
+.PHONY: timing clocks cell-counts views signoff
 
 timing: $(BUILD)/6_final.odb $(FINAL_SPEFS) flow/timing_report.tcl
 	@for mode in $(MODES); do for corner in $(CORNERS); do \
@@ -193,23 +193,53 @@ clocks: $(BUILD)/6_final.odb $(FINAL_SPEFS) flow/clock_report.tcl
 	        | tee $(BUILD)/reports/clocks_$$corner.rpt || exit 1; \
 	done
 
-# Hand-off views, each corner in its own session
+# Standard cells after each stage, by the step that added them
+STAGE_DATABASES = 3_place 4_cts 5_1_grt 5_2_route 5_3_eco 5_4_eco 5_5_slew 6_final
+
+cell-counts: $(BUILD)/6_final.odb scripts/count_cells.tcl
+	@mkdir -p $(BUILD)/reports
+	@for stage in $(STAGE_DATABASES); do \
+	    COUNT_ODB=$(BUILD)/$$stage.odb $(OPENROAD) scripts/count_cells.tcl 2>&1 | grep -v "^\[" || exit 1; \
+	done | tee $(BUILD)/reports/cell_counts.rpt
+
+# Hand-off views
+# One session writes the GDS, LEF and netlist, one each mode's resolved SDC,
+# and one each corner's Liberty and SPEF, with that corner alone loaded.
 VIEWS = $(BUILD)/views
-views: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(FINAL_SPEFS) flow/views.tcl
-	@mkdir -p $(VIEWS)
-	@for corner in $(CORNERS); do \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEWS)) $(OPENROAD) flow/views.tcl 2>&1 \
-	        | tee $(BUILD)/logs/views_$$corner.log | grep "^Wrote\|^Copied\|rror" || exit 1; \
+VIEW_LOGS = $(BUILD)/logs
+views: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(FINAL_SPEFS) flow/views.tcl $(foreach mode,$(MODES),constraints/$(mode).sdc)
+	@rm -f $(VIEWS)/$(DESIGN_NAME).* $(VIEWS)/$(DESIGN_NAME)_*
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
+	@for part in design $(MODES) $(CORNERS); do \
+	    VIEW_PART=$$part VIEW_DIR=$(abspath $(VIEWS)) $(OPENROAD) flow/views.tcl 2>&1 \
+	        | tee $(VIEW_LOGS)/views_$$part.log | grep "^Wrote\|^Copied\|^Derated\|rror" || exit 1; \
 	done
 	@ls -l $(VIEWS)
+
+.PHONY: power-figures readback
+
+# Power figures of the set, from the log of the own power check
+POWER_LOG = $(OWN)/logs/power_check.log
+POWER_BENCH_LOGS = $(OWN)/logs
+power-figures:
+	$(OWN_PYTHON) scripts/power_figures.py --check-log $(POWER_LOG) --bench-logs $(POWER_BENCH_LOGS) \
+	    --odb $(BUILD)/6_final.odb --liberty $(firstword $(TYP_LIB_FILES)) --out $(VIEWS)/$(DESIGN_NAME)_power.txt
+
+# Read-back of the set as the chip team will use it
+READBACK_DIR = $(BUILD)/readback
+readback:
+	@mkdir -p $(READBACK_DIR)
+	$(OWN_PYTHON) scripts/readback.py --stage $(BUILD) --views $(VIEWS) --work $(READBACK_DIR) \
+	    --threads $(NUM_CORES) 2>&1 | tee $(READBACK_DIR)/readback.log
 
 # Sign-off from a clean build
 # Build everything first, then judge it and say where each result lies.
 FINAL_CHECKS = OWN_ODB=$(BUILD)/6_final.odb OWN_SPEF=$(BUILD)/6_final_typ.spef
 
-signoff: views timing clocks
+signoff: views timing clocks cell-counts
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks $(FINAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory power-figures || status=1; \
 	signoff run signoff/pde.toml -j $(NUM_CORES) --record || status=1; \
 	echo "Sign-off report:      build/signoff/pde/report.json"; \
 	echo "Sign-off record:      runs/signoff.csv"; \

@@ -1,54 +1,358 @@
-Integration notes
+Integration guide
 =================
 
-You place ``pde`` as one hard block. It needs one supply pair, VDD and VSS, on
-its vertical TopMetal1 straps, and you must keep TopMetal2 for the chip's own
-grid. Signals enter and leave on Metal3 (horizontal edges) and Metal4 (vertical
-edges).
+You place ``pde`` as one hard block. It is one flat level with eight SRAM macros,
+powered by a single VDD and VSS pair on TopMetal1, and it leaves TopMetal2 to
+you. The pixel stream enters on the west edge and detections leave on the north
+edge. Clocks, resets and scan enter on the south edge, and the east edge has no
+pins. The ports, packets and records are given in the interface document.
+
+The outline and the pin positions below are written from the floorplan database
+by ``scripts/pin_table.tcl``, which names its database in the first line of each
+table's source. Timing, clock and power figures name the run that produced them.
+Figures from signoff-5 were measured on the previous outline (2,165.28 x
+1,665.60 um), and the release run replaces them.
+
+Outline
+-------
+
+The block's origin is the lower-left corner of the die. The LEF (``FOREIGN pde
+0 0``), the GDS and the DEF share it, and every position in this guide counts
+from it.
+
+.. include:: generated/outline.rst
+
+You must route nothing of your own across the block on Metal1 to TopMetal1.
+
+Pins
+----
+
+Each signal pin is a 0.2 x 0.72 um shape on the die's edge, on Metal3 on the
+west edge and on Metal4 on the north and south edges. The stream buses keep their
+bit order along the edge.
+
+.. include:: generated/pins.rst
+
+To regenerate both tables from another database, run the script in OpenROAD:
+
+.. code-block:: text
+
+   PIN_ODB=build/pde/3_place.odb PIN_TABLE_DIR=doc/generated \
+       openroad -no_splash -exit scripts/pin_table.tcl
+
+The script stops without writing when a signal pin is missing, has more than one
+shape or does not touch the die's edge.
+
+Port budgets
+------------
+
+Every budget counts from the mean arrival of its clock at the block's
+registers, midway between the early and late arrivals, and not from the clock
+pin. The block's Liberty views carry the resulting arcs, insertion delay
+included, so your timing with them needs no other correction.
+
+.. list-table:: Budgets outside the block (ns, functional mode)
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input delay (max, min)
+     - Output delay (max, min)
+   * - ``pix_tdata``, ``pix_tdest``, ``pix_tuser``, ``pix_tlast``, ``pix_tvalid``
+     - West
+     - ``clk_pix``
+     - 17.0, 0.0
+     -
+   * - ``pix_tready``
+     - West
+     - ``clk_pix``
+     -
+     - 17.0, 0.0
+   * - ``det_tready``
+     - North
+     - ``clk_core``
+     - 3.8, 0.0
+     -
+   * - ``det_tdata``, ``det_tlast``, ``det_tvalid``
+     - North
+     - ``clk_core``
+     -
+     - 3.8, 0.0
+
+The block was timed with a ``sg13g2_buf_2`` driving each signal input, a
+``sg13g2_buf_8`` driving each clock input and 20 fF on each output, with 250 ps
+of setup uncertainty on ``clk_core``, 1 ns on ``clk_pix`` and 50 ps of hold
+uncertainty on both. Your drivers should be at least that strong, and your
+clocks' jitter must fit inside those margins.
+
+The resets have no budget. Inside the block each reset reaches its flops within
+one core period (8.333 ns) of the pin, and the release is synchronized, so you
+can drive both resets from asynchronous sources. ``scan_en``, ``test_mode`` and
+``scan_in`` are held low in functional mode, which the functional constraints
+assume. The scan budgets are given under `Scan`_.
+
+Clock arrival
+-------------
+
+Balance your trees to the block's clock pins with the insertion delays below.
+The budget reference is the clock's mean arrival that the port budgets count
+from. The port registers are the registers on the stream ports' paths.
+
+.. list-table:: Clock arrival at the block's registers (ns, signoff-5, ``make clocks`` with extracted parasitics)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion delay, late (min, mean, max)
+     - Early mean
+     - Budget reference
+     - Port registers, farthest from the late mean
+   * - ``clk_core``
+     - slow
+     - 4.524, 4.829, 5.287
+     - 4.369
+     - 4.599
+     - 67, 0.079
+   * - ``clk_core``
+     - typical
+     - 2.831, 3.001, 3.273
+     - 2.715
+     - 2.858
+     - 67, 0.040
+   * - ``clk_core``
+     - fast
+     - 1.916, 1.990, 2.174
+     - 1.800
+     - 1.895
+     - 67, 0.019
+   * - ``clk_pix``
+     - slow
+     - 1.307, 1.327, 1.501
+     - 1.201
+     - 1.264
+     - 14, 0.038
+   * - ``clk_pix``
+     - typical
+     - 0.817, 0.834, 0.931
+     - 0.754
+     - 0.794
+     - 14, 0.017
+   * - ``clk_pix``
+     - fast
+     - 0.546, 0.556, 0.618
+     - 0.503
+     - 0.529
+     - 14, 0.012
+
+Drive ``clk_core`` at 120 MHz and ``clk_pix`` at 24 MHz from unrelated sources.
+The SRAM clock pins are taken from the ``clk_core`` trunk about 1 ns ahead of the
+registers, so the Liberty views' minimum clock-tree path is shorter than any
+register's arrival. While every unit is quiet, a clock gate near the
+``clk_core`` pin stops the block's tree, and only the pin's net, the stop flag and
+the synchronizers keep toggling.
+
+Resets
+------
+
+Both resets are active low. Hold each one low for at least eight ``clk_pix``
+periods (334 ns) with both clocks running. You may apply either reset alone.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Ports
-     - Budget outside the block
-   * - West
-     - ``pix_*``
-     - input delay 17 ns, ``pix_tready`` output delay 17 ns, from ``clk_pix``
-   * - North
-     - ``det_*``
-     - output delay 3.8 ns, ``det_tready`` input delay 3.8 ns, from ``clk_core``
-   * - South
-     - ``clk_core`` (mouth of ch2), ``clk_pix`` (mouth of ch1), ``rst_*``,
-       ``scan_*``, ``test_mode``
-     - asynchronous resets; scan at 25 MHz
+   * - Reset
+     - What it does alone
+   * - ``rst_pix_n``
+     - ``pix_tready`` falls at once. A frame in flight ends early, and its trailer
+       carries the short-frame flag (bit 2). A model packet in flight leaves the
+       model invalid. Records of earlier frames still leave, and the registers
+       and a complete model are kept.
+   * - ``rst_core_n``
+     - Every core register clears, so the model becomes invalid and the frame in
+       flight is lost with its records. ``pix_tready`` falls two or three
+       ``clk_pix`` edges later, and beats accepted before then are dropped. The
+       next trailer carries the core-reset flag (bit 7), and frame numbers start
+       again at 0.
+   * - Both
+     - As ``rst_core_n`` alone, and the frame in flight is lost without a trailer.
 
-The budgets count from the mean clock arrival at the block's port registers,
-which the block's Liberty views carry. Every port that switches is registered
-next to its pin.
+``pix_tready`` rises only when both sides are out of reset, and the block then
+drops beats until one with TUSER. After a core reset you must send the model
+again before frames give detections, although the tree table keeps its
+contents. Power-up counts as a core reset. If you need the records that are
+still inside the block, let the output drain before a core reset. The cycle
+detail is in the specification, section Resets.
 
-Clocks and resets
------------------
-
-Drive ``clk_core`` at 120 MHz and ``clk_pix`` at 24 MHz from unrelated sources. Hold
-each reset low for at least eight ``clk_pix`` periods with both clocks running.
-Either reset may be applied alone. After a core reset you must send the model
-again before frames give detections.
-
-Test
+Scan
 ----
 
-Hold ``scan_en`` and ``test_mode`` low in functional mode. In scan shift drive both
-clock ports with the 25 MHz shift clock and hold ``test_mode`` high. Chain 0 is
-the ``clk_pix`` chain.
+Scan shifts eight chains at 25 MHz. Drive both clock ports with the same shift
+clock, hold ``scan_en`` and ``test_mode`` high and both resets released for the
+whole shift. ``scan_en`` opens every clock gate, and ``test_mode`` bypasses the
+reset synchronizers so that the reset pins reach every flop directly.
 
-Deliverables
-------------
+.. list-table::
+   :header-rows: 1
 
-The block is 2,165.28 x 1,665.60 um. ``make views`` writes the hand-off set to
-``build/pde/views``: the GDS, the LEF abstract, Liberty at the slow and fast
-corners (each written in a session with that corner alone loaded), the netlist,
-the SPEF of both corners and the functional SDC. The shift-mode SDC is
-``constraints/shift.sdc``. The installed sign-off command passes on this set's
-database, and the own checks on it, the idle and quarter-rate power among
-them, pass (see the README).
+   * - Chain
+     - Ports
+     - Clock
+     - Flops (signoff-5)
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk_pix``
+     - 230
+   * - 1 to 7
+     - ``scan_in[1:7]``, ``scan_out[1:7]``
+     - ``clk_core``
+     - 837 each, but 838 in chains 4 and 7
+
+The chains are cut by placement, so which of them holds 838 flops can change
+from one layout to the next. No chain inverts its data (signoff-5), so a bit
+driven on ``scan_in`` appears unchanged on ``scan_out`` after as many shift cycles
+as the chain has flops. Against the shift clock's edge at the chain's registers,
+``scan_in`` must change no earlier than that edge and settle within 10 ns of it,
+and ``scan_out`` is valid from 10 ns before the next edge until that edge (input
+and output delay 10 ns max, 0 ns min). Each ``scan_out`` passes through an AND
+with ``scan_en``, so it stays low in functional mode. The SRAMs are not in the
+chains.
+
+Supply
+------
+
+VDD and VSS are vertical TopMetal1 straps, 2.2 um wide, over the whole core
+height. The nets alternate every 25.2 um, so each net repeats every 50.4 um, and
+the first VDD strap is centred 12.6 um east of the core's west edge. A few extra
+VDD straps feed the SRAMs' periphery supply. The LEF gives every strap. The
+SRAMs' periphery and array supplies both connect to VDD inside the block.
+
+Your TopMetal2 grid runs horizontally and lands on the straps with TopVia2 where
+a TopMetal2 strap crosses a TopMetal1 strap of its net. A 2.2 um strap takes one
+column of TopVia2 (0.9 um cut with 0.5 um of enclosure). Any TopMetal2 strap that
+crosses the block inside the core's height reaches every strap of its net.
+
+The block's static drop, with the straps held ideal, was 0.071% on VSS and 0.038%
+on VDD (signoff-5, workload power at the typical corner). The drops of the block
+and of your grid add. The specification allows 3% of each rail in all and does
+not divide it between the levels, so reserve 0.1% of each rail for the block and
+plan your grid down to the straps for the rest. The drop along a strap itself is small. The
+workload's 5.96 mW (signoff-5) over 42 straps of each net gives 74 nA a micron,
+and a 2.2 um strap at 0.021 ohm per square drops 0.9 mV (0.075%) if you feed it
+from one end only, but less than 0.002% if a TopMetal2 strap of its net crosses
+every 400 um.
+
+TopMetal2 over the block
+------------------------
+
+The block draws nothing on TopVia2 or TopMetal2 (own check on the signoff-5
+GDS), so TopMetal2 over the block is yours, for your grid and, if you need
+them, your signals. Place TopVia2 only on the block's VDD and VSS straps. Your
+TopMetal2 must meet the kit's TM2.bR rule (5 um between lines where one is wider
+than 5 um and they run side by side for over 50 um), power straps included, and
+its density rules. The block's parasitics were extracted with nothing above
+TopMetal1, so a signal of yours over the block couples into its Metal5 wiring
+without the block's timing having seen it.
+
+SRAM test pins
+--------------
+
+The SRAMs' BIST port and delay setting are tied inside each wrapper and reach no
+block pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro pins
+     - Tied to
+     - Effect
+   * - ``A_BIST_EN``
+     - 0
+     - The functional address, data and enables are always selected
+   * - ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``
+     - 0
+     - BIST port idle
+   * - ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``
+     - 0
+     - BIST port idle
+   * - ``A_DLY``
+     - 1
+     - The kit's recommended internal timing
+
+You therefore cannot run a memory test through the BIST port from the chip. The
+memories can only be exercised through the streams, by writing a model and
+sending frames.
+
+Power
+-----
+
+The three power figures come from the netlist of the final database with the
+activity of the testbench's ``workload``, ``quarter`` and ``idle`` runs, at the
+typical corner with extracted typical parasitics (signoff-5, ``make own-checks``).
+The targets apply to the standard cells.
+
+.. list-table:: Power (mW, typical corner, signoff-5)
+   :header-rows: 1
+
+   * - Run
+     - Standard cells
+     - Of which clock
+     - Macros
+     - Share of full load (target)
+   * - Full load (``workload``, 640x96 frames at the 60 frames/s line timing)
+     - 5.890
+     - 3.446
+     - 0.426
+     - 100%
+   * - Quarter frame rate (``quarter``)
+     - 2.209
+     - 1.310
+     - 0.037
+     - 37.5% (at most 40%)
+   * - Idle (``idle``)
+     - 0.472
+     - 0.356
+     - 0.003
+     - 8.0% (at most 15%)
+
+Not signed off
+--------------
+
+The block passes the installed sign-off command (signoff-5, SIGNOFF PASS). The
+following were not signed off, or rest on the kit's abstract views or on a
+typical-only model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Status
+   * - New outline
+     - Not signed off. Every signoff-5 figure here is from the previous outline.
+   * - SRAM internals
+     - Abstract. DRC and LVS treat the kit's SRAMs as black boxes.
+   * - Power figures and IR drop
+     - Typical only. No figure at the slow or fast corner. The activity comes
+       from a simulation without cell delays, so glitch power is left out.
+   * - IR drop
+     - Static only, with ideal supplies on the TopMetal1 straps. No dynamic drop.
+   * - Slow and fast parasitics
+     - Estimated. The kit's extraction rules are nominal, and the slow and fast
+       corners scale their capacitance by 1.12 and 0.88.
+   * - Metal and TopMetal1 density
+     - Not checked, and the block holds no metal fill.
+   * - Scan capture
+     - Not timed or simulated, and no patterns exist. Only the shift is timed
+       and simulated through every chain.
+   * - Equivalence with the RTL
+     - Checked with ``scan_en`` and ``test_mode`` low only. ``scan_out`` is not
+       compared.
+   * - Clock-domain crossings
+     - Structure checked. Gray coding and data stability rest on the testbench.
+   * - Reset pins
+     - Bounded inside the block only, with no budget outside.
+   * - Hand-off views
+     - Written from the signed-off database, but the LEF, the Liberty models
+       and the netlist were not checked on their own.
+
+The hand-off set and how it is built are listed in the release notes.

@@ -546,6 +546,13 @@ makes the FIFO report work and opens the gate one cycle later. The stop
 therefore adds at most one core cycle to the latency of the first beat after
 an idle period, and changes no result.
 
+Every clock gate is cloned once for each region of its registers that spans
+at most 400 um (width plus height), and each clone is placed in the middle of
+its region. The long distances are therefore covered by the tree above the
+gates, which the core clock stop alone switches off, and every gated tree is
+local. The gates' enables fan out to the clones and are timed by the clock
+gating checks.
+
 Branches of the register tree are balanced with delay cells. Below a clock
 gate the delay cells follow the gate, so they stop with it. The macros' clock
 pins hang below the core clock stop, which is the only gate above them. The

@@ -83,7 +83,9 @@ export BUFFER_GAIN = 4
 # at most 8 sinks.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
-export CTS_BUF_DISTANCE = 150
+# At 150 um the tree over the gates strung up to eleven buf_8 from the
+# trunk; buf_8 holds the clock slew limit over 300 um.
+export CTS_BUF_DISTANCE = 300
 # Strong buffers cost power in every branch that runs at idle. buf_8
 # meets the clock slew limit at the tree's spacing.
 export CTS_ROOT_BUFFER = sg13g2_buf_8
@@ -91,7 +93,7 @@ export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
 export TRUNK_BUFFER = sg13g2_buf_16
 export CLOCK_PAD_BUFFER = sg13g2_buf_4
 export CLOCK_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
-export CLOCK_BALANCE_TOLERANCE = 0.05
+export CLOCK_BALANCE_TOLERANCE = 0.08
 export SRAM_CLOCK_LEAD = 1.0
 export SRAM_BRANCH_BUFFER = sg13g2_buf_8
 export SRAM_BRANCH_SPACING = 600
@@ -107,7 +109,8 @@ export CLOCK_SPLIT_BUFFER = sg13g2_buf_4
 export CLOCK_GROUP_SIZE = 4
 export CLOCK_GROUP_SPAN = 60
 export CLOCK_LEAF_SPAN = 300
-export CLOCK_GATE_SPAN = 100
+# Clock gates are cloned for every region of their loads this wide (x + y)
+export CLOCK_CLONE_SPAN = 400
 
 # Global routing
 # The channels carry every SRAM signal on Metal2 to Metal4, and the usual

@@ -241,53 +241,106 @@ foreach iterm $sinks {
 }
 set tap $net
 
-# Bring each clock gate to its loads
-# Placement can leave a gate in another channel than its registers (a
-# wrapper's bank gate in ch4 with its registers in ch3), and the slow edge
-# of its long output net then cost up to 0.6 ns. A gate farther than
-# CLOCK_GATE_SPAN from the centre of its loads moves onto the load nearest
-# that centre, and legalization finds it a site.
-set moved_gates 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $gate_cell} {
-        continue
+# Clone the clock gates by region
+# A gate serves registers of one enable wherever placement put them, up to
+# 1,800 um apart, and its own tree then reached them with four or five levels
+# after the gate. Each gate is cloned once for every region of its loads no
+# wider than CLOCK_CLONE_SPAN, so that the long distances are covered by the
+# tree above the gates and every gated tree stays local. Gates are cloned from
+# the deepest up, so that a parent sees the clones of its children.
+proc gate_depth {inst} {
+    set depth 0
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+        set parent [$driver getInst]
+        if {[[$parent getMaster] getName] ne $::gate_cell} {
+            break
+        }
+        incr depth
+        set net [[$parent findITerm CLK] getNet]
     }
+    return $depth
+}
+
+proc regions {pins span} {
+    set xs [lmap iterm $pins {lindex [centre $iterm] 0}]
+    set ys [lmap iterm $pins {lindex [centre $iterm] 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $pins] < 2 || $width + $height <= $span} {
+        return [list $pins]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -command [list apply {{axis a b} {
+        set pa [lindex [centre $a] $axis]
+        set pb [lindex [centre $b] $axis]
+        expr {$pa < $pb ? -1 : $pa > $pb ? 1 : 0}
+    }} $axis] $pins]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [regions [lrange $sorted 0 [expr {$half - 1}]] $span] [regions [lrange $sorted $half end] $span]]
+}
+
+proc middle {pins} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $pins {
+        lassign [centre $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $gate_cell && $inst ne $root_gate} {
+        lappend gates [list [gate_depth $inst] $inst]
+    }
+}
+set cloned 0
+set clones 0
+foreach entry [lsort -integer -decreasing -index 0 $gates] {
+    set inst [lindex $entry 1]
+    set output [[$inst findITerm GCLK] getNet]
     set loads {}
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    foreach iterm [$output getITerms] {
         if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
-            lappend loads [centre $iterm]
+            lappend loads $iterm
         }
     }
     if {[llength $loads] == 0} {
         continue
     }
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach point $loads {
-        set sum_x [expr {$sum_x + [lindex $point 0]}]
-        set sum_y [expr {$sum_y + [lindex $point 1]}]
-    }
-    set centre_x [expr {$sum_x / [llength $loads]}]
-    set centre_y [expr {$sum_y / [llength $loads]}]
-    lassign [centre [$inst findITerm GCLK]] x y
-    if {abs($x - $centre_x) + abs($y - $centre_y) <= $::env(CLOCK_GATE_SPAN)} {
-        continue
-    }
-    set best ""
-    set best_distance 1e9
-    foreach point $loads {
-        set distance [expr {abs([lindex $point 0] - $centre_x) + abs([lindex $point 1] - $centre_y)}]
-        if {$distance < $best_distance} {
-            set best $point
-            set best_distance $distance
-        }
-    }
-    $inst setLocation [dbu [lindex $best 0]] [dbu [lindex $best 1]]
+    set parts [regions $loads $::env(CLOCK_CLONE_SPAN)]
+    lassign [middle [lindex $parts 0]] x y
+    $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus PLACED
-    incr moved_gates
+    if {[llength $parts] > 1} {
+        incr cloned
+    }
+    foreach part [lrange $parts 1 end] {
+        set name [$inst getName]_clone_$clones
+        set clone [odb::dbInst_create $block [$inst getMaster] $name]
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+                [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            }
+        }
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach iterm $part {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lassign [middle $part] x y
+        $clone setLocation [dbu $x] [dbu $y]
+        $clone setPlacementStatus PLACED
+        incr clones
+    }
 }
 detailed_placement
-puts "Moved $moved_gates clock gates to their loads"
+puts "Cloned $cloned clock gates into $clones more, regions up to $::env(CLOCK_CLONE_SPAN) um"
 
 # Split registers from gates
 # Where a net clocks both gates and registers, the registers move behind a
@@ -329,8 +382,12 @@ foreach net $parents {
         set sum_y [expr {$sum_y + $y}]
     }
     set name clock_registers_[llength $branch_buffers]
-    set branch [add_buffer $::env(CTS_ROOT_BUFFER) $name $net \
-        [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]]
+    set x [expr {$sum_x / [llength $registers]}]
+    set y [expr {$sum_y / [llength $registers]}]
+    if {$net eq $port_net} {
+        lassign [centre [$root_gate findITerm CLK]] x y
+    }
+    set branch [add_buffer $::env(CTS_ROOT_BUFFER) $name $net $x $y]
     foreach iterm $registers {
         $iterm disconnect
         $iterm connect $branch
@@ -351,7 +408,7 @@ clock_tree_synthesis -clk_nets $tree_names -sink_clustering_enable \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-    -repair_clock_nets
+    -repair_clock_nets -dont_use_dummy_load
 
 # Legalize the tree
 # The tree builder moves each clock gate to the middle of its registers,
@@ -494,6 +551,9 @@ set split 0
 set added 0
 foreach root [list $port_net [[$block findBTerm clk_pix] getNet]] {
     foreach net [clock_nets $root] {
+        if {$net eq $port_net} {
+            continue
+        }
         set parts [split_net $net]
         if {$parts} {
             incr split
@@ -537,6 +597,11 @@ proc pad_branch {iterm amount} {
     set target [expr {$before + $amount}]
     set head $loads
     set cells [concat [list $::env(CLOCK_PAD_BUFFER)] $::env(CLOCK_DELAY_CELLS)]
+
+    # A branch that starts at a tree buffer needs no buffer of its own
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [get_property [get_cells -of_objects [lindex $loads 0]] ref_name]]} {
+        set cells $::env(CLOCK_DELAY_CELLS)
+    }
     while {1} {
         set now [get_property $pin arrival_max_rise]
         set gap [expr {$target - $now}]
@@ -554,9 +619,7 @@ proc pad_branch {iterm amount} {
             -buffer_name clock_delay -net_name clock_delay_net]
         incr padding_cells
         dict set delay_estimate $choice [expr {[get_property $pin arrival_max_rise] - $now}]
-        if {$head eq $loads} {
-            set cells $::env(CLOCK_DELAY_CELLS)
-        }
+        set cells $::env(CLOCK_DELAY_CELLS)
         set head [get_pins [get_full_name $added]/A]
     }
     return [expr {[get_property $pin arrival_max_rise] - $before}]

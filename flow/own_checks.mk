@@ -148,4 +148,5 @@ $(OWN_RUN)/power/%.saif: $(OWN_RUN)/power/Vpower_tb tests/cases/%.stim.hex tests
 
 own-power: $(OWN_RUN)/power/workload.saif $(OWN_RUN)/power/quarter.saif $(OWN_RUN)/power/idle.saif
 	OWN_ODB=$(OWN_ODB) OWN_SPEF=$(OWN_SPEF) POWER_DIR=$(OWN_RUN)/power IDLE_POWER_PCT=$(IDLE_POWER_PCT) \
-	    QUARTER_POWER_PCT=$(QUARTER_POWER_PCT) $(OWN_OPENROAD) scripts/check_power.tcl
+	    QUARTER_POWER_PCT=$(QUARTER_POWER_PCT) $(OWN_OPENROAD) scripts/check_power.tcl 2>&1 \
+	    | tee $(OWN)/logs/power_check.log

@@ -1,0 +1,201 @@
+Release 1.0
+===========
+
+Release 1.0 hands over ``pde``, the pedestrian detection engine of the truck
+camera chip, as one hard block on IHP SG13G2. It takes VGA luma at 60 frames/s on
+an AXI4-Stream, runs a soft cascade of 512 trees over every 32x64-pixel window
+at three octaves with six lockstep lanes, and sends detections as 64-bit records
+on a second stream. The block is one flat level with eight SRAM macros, closed at
+120 MHz at the slow corner (1.08 V, 125 C) with 5% OCV, and at hold at the fast
+corner. How you connect it is described in the integration guide.
+
+Release run
+-----------
+
+The two tables below hold the figures of signoff-5, the ``make signoff`` run from
+a clean checkout of commit 3cff730 on the previous outline. The release run
+replaces every value and run name in them.
+
+.. list-table:: Release record
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Commit
+     - 3cff730
+   * - Run
+     - signoff-5, ``make signoff`` from a clean checkout, 100 minutes on 8 threads
+   * - Sign-off verdict
+     - ``SIGNOFF PASS pde: 28 passed``, both modes, every corner (the lock
+       comparison did not apply outside the working checkout)
+   * - Own checks
+     - ``own checks PASS``, and the core clock stop check passed afterwards on the
+       same database
+   * - Open sign-off items
+     - none
+   * - Die
+     - 2,165.28 x 1,665.60 um
+
+.. list-table:: Targets and results
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Result
+     - Run
+   * - Core clock
+     - 120 MHz at the slow corner, 5% OCV, 250 ps setup uncertainty
+     - WNS +0.257 ns, TNS 0, both modes
+     - signoff-5
+   * - Hold
+     - met at both corners, 50 ps uncertainty
+     - WNS +0.051 ns at the fast corner
+     - signoff-5
+   * - Lane cycles a window position
+     - at most 77
+     - 31
+     - signoff-5, bench workload
+   * - Pixel stalls inside frames
+     - 0
+     - 0
+     - signoff-5, bench workload
+   * - Utilization
+     - 56% (cells and macros over the core)
+     - 55.0%
+     - signoff-5, own checks
+   * - Outline
+     - 1.3:1
+     - 1.300:1
+     - signoff-5, own checks
+   * - Flops behind clock gates
+     - at least 90%
+     - 99.3% (6,050 of 6,091)
+     - signoff-5, own checks
+   * - Static IR drop
+     - within 3% of each rail
+     - 0.071% (VSS), 0.038% (VDD)
+     - signoff-5
+   * - Idle power
+     - at most 15% of full load
+     - 8.0%
+     - signoff-5, own checks
+   * - Power at a quarter of the frame rate
+     - at most 40% of full load
+     - 37.5%
+     - signoff-5, own checks
+   * - Scan chains
+     - 8, chain 0 on ``clk_pix``, chains 1 to 7 within 10%
+     - 230 and 837 to 838 flops, shift simulation passes
+     - signoff-5, own checks
+   * - Routing layers
+     - signals on Metal1 to Metal5, nothing on TopMetal2
+     - signals on Metal2 to Metal5, nothing on TopVia2 or TopMetal2
+     - signoff-5, own checks
+   * - DRC and LVS
+     - clean, no waiver
+     - 0 DRC markers, LVS clean
+     - signoff-5
+   * - Coverage
+     - 90% of lines and branches
+     - 100% and 100%
+     - signoff-5
+
+The power figures in milliwatts and the clock arrivals that you need for your own
+tree are tabled in the integration guide.
+
+Hand-off set
+------------
+
+From a clean checkout, with ``FLOW_HOME`` and ``PDK_ROOT`` set, ``make signoff``
+builds every stage from synthesis to GDS, writes the hand-off set, the timing
+and clock reports, runs the project's own checks on the final database, and then
+runs the sign-off command with ``--record``. ``make views`` alone writes the set
+again from an existing final database. The set lands in ``build/pde/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``pde.gds``
+     - Layout, with the kit's standard-cell and SRAM layouts merged in
+   * - ``pde.lef``
+     - Abstract with the signal pins, the VDD and VSS straps and the obstructions
+   * - ``pde_slow.lib``, ``pde_fast.lib``
+     - Timing models, each written in a session with its corner alone loaded
+   * - ``pde.v``
+     - Netlist without fill cells
+   * - ``pde_slow.spef``, ``pde_fast.spef``
+     - Extracted parasitics
+   * - ``pde.sdc``
+     - Functional constraints as the timer holds them
+
+The scan-shift constraints are ``constraints/shift.sdc`` in the repository.
+
+Tools
+-----
+
+``scripts/tool_versions.sh`` prints the version of every tool that the build
+needs, and fails when one is missing. Keep its output with the release record.
+The versions below were printed in the build environment, whose Yosys, Verilator
+and sign-off command match those in the logs of signoff-5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tool
+     - Version
+   * - OpenROAD-flow-scripts
+     - no checkout or version file, content digest 2570f82796428bba
+   * - OpenROAD
+     - 26Q2
+   * - Yosys
+     - 0.69+post (v0.69)
+   * - Verilator
+     - 5.046
+   * - Icarus Verilog
+     - 13.0
+   * - KLayout
+     - 0.30.8
+   * - signoff
+     - 1.6d
+   * - Python, NumPy
+     - 3.11.7, 2.4.6
+   * - IHP SG13G2 PDK
+     - no checkout or version file, standard cells rev0.1.4, content digest
+       9ff9c15c6819bb42
+
+The flow scripts and the PDK carry no version, so they are named by a digest of
+their files. Two installations with the same digest hold the same files.
+
+Open items
+----------
+
+Nothing stood in the sign-off pending list at signoff-5. The outline has since
+been rebuilt (die 2,143.68 x 1,648.98 um), and that layout has not been through
+sign-off yet. Six mutants survive the testbench, within the sign-off bars. Four
+of them only keep the core clock stop open, which no port shows, and the
+project's clock stop check catches each of them. The verification guide explains
+why the other two cannot be seen at the ports.
+
+The specification gives the chip 3% static drop on each rail and does not
+divide it between the chip and the block. The integration guide asks for 0.1%
+for the block, while the block's own sign-off still checks against the whole 3%.
+
+Known limitations
+-----------------
+
+* The SRAMs' BIST ports are tied off inside the block, and the SRAMs are not in
+  the scan chains, so the memories can be tested only through the streams.
+* Only the scan shift is timed and simulated. Capture is neither timed nor
+  simulated, and no test patterns exist.
+* Metal and TopMetal1 density were not checked, and the block holds no metal
+  fill.
+* The timing models cover the functional mode at the slow and fast corners.
+  There is no typical-corner model and no shift-mode model.
+* Power and IR drop were computed at the typical corner only. The slow and fast
+  parasitics are the kit's nominal extraction scaled by 1.12 and 0.88.
+* DRC and LVS treat the kit's SRAMs as black boxes.
+
+The integration guide lists every item that was not signed off or rests on an
+abstract or typical-only model.
