@@ -563,6 +563,66 @@ The kit's fanout limit of 8 holds on clock nets too. Port registers sit within
 the sign-off tool's window around the mean arrival, so the port budgets count
 from that mean.
 
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+The budget is set at the slow corner, where the tree is deepest. The parts of
+the deepest ``clk_core`` branch follow from the floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget (ns)
+     - Set by
+   * - Port to the stop gate's output
+     - 0.35
+     - One clock gate at the pin, with nothing ahead of it
+   * - Trunk up ch2
+     - 0.85
+     - About 1.1 mm from the ``clk_core`` pin on the south edge to the band's
+       centre, four ``sg13g2_buf_16``
+   * - Tree above the clock gates
+     - 1.10
+     - Up to 1.4 mm from the tap to the far end of ch4, ``sg13g2_buf_8`` every
+       300 um
+   * - Clock gates and the trees below them
+     - 1.00
+     - Up to three gates in series (unit, lane and register bank), each with its
+       root buffer, and regions of at most 400 um below each
+   * - Balancing
+     - 0.30
+     - The spread of gate depths between sibling branches
+   * - Insertion delay, latest register
+     - 3.60
+     -
+   * - Skew between registers
+     - 0.40
+     -
+
+These limits come from four constraints:
+
+* Setup. With 5% derates on the clock network, every nanosecond of the tree
+  below the point that two registers share costs about 0.1 ns of setup slack,
+  and skew costs it in full. The paths into the core clock stop's flag and the
+  clock gates' enables leave the least slack, so the tree below the tap is kept
+  to about 2.5 ns and the skew to 0.4 ns (5% of the period).
+* Hold. Skew at the fast corner is about half that at the slow corner, and
+  the shortest paths (shift paths and SRAM write data) must cover it with at
+  most a few hundred hold buffers.
+* SRAM lead. The SRAM pins take the clock 1.0 ns ahead of the registers' mean.
+  Their branch reaches them about 1.1 ns after the pin without delay cells, so
+  the registers' mean must be at least 2.1 ns, which the trunk and the tree
+  exceed anyway.
+* Idle power. The core clock stop sits above every tree buffer, so the depth
+  of the tree costs no idle power. At full load every buffer above the gates
+  switches each cycle, and the region size trades that against the depth of
+  the trees below the gates.
+
+The port budgets count from the registers' mean arrival, so the insertion
+delay does not shorten them. Only the port registers' distance from that mean
+matters, and the sign-off tool holds it.
+
 Power
 -----
 

@@ -111,6 +111,7 @@ export CLOCK_GROUP_SPAN = 60
 export CLOCK_LEAF_SPAN = 300
 # Clock gates are cloned for every region of their loads this wide (x + y)
 export CLOCK_CLONE_SPAN = 400
+export CLOCK_ENABLE_BUFFER = sg13g2_buf_4
 
 # Global routing
 # The channels carry every SRAM signal on Metal2 to Metal4, and the usual
@@ -133,8 +134,11 @@ export RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 export RCX_CAPACITANCE_SCALE = slow 1.12 typ 1.0 fast 0.88
 
 # Timing ECO
-export ECO_SETUP_MARGIN = 0.02
-export ECO_HOLD_MARGIN = 0.05
+# The repair sees the nets that it adds without wires until they are routed
+# again. With margins of 0.02 and 0.05 ns a path it had closed at +0.04 ns
+# signed off at -0.19 ns, and hold at +0.032 ns.
+export ECO_SETUP_MARGIN = 0.10
+export ECO_HOLD_MARGIN = 0.08
 export ECO_SLEW_BUFFER = sg13g2_buf_8
 export ECO_MACRO_SLEW = 0.50
 export ECO_CROSSING = 150

@@ -315,8 +315,17 @@ foreach entry [lsort -integer -decreasing -index 0 $gates] {
     lassign [middle [lindex $parts 0]] x y
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus PLACED
+
+    # Give the clones an enable net of their own
+    # An enable that also drives logic, such as a unit's active flag or an
+    # SRAM wrapper's quiet term, lost up to 4 ns on its logic paths once its
+    # net reached every clone.
+    set clone_enable ""
     if {[llength $parts] > 1} {
         incr cloned
+        set enable [[$inst findITerm GATE] getNet]
+        set clone_enable [add_buffer $::env(CLOCK_ENABLE_BUFFER) [$inst getName]_enable $enable $x $y]
+        $clone_enable setSigType SIGNAL
     }
     foreach part [lrange $parts 1 end] {
         set name [$inst getName]_clone_$clones
@@ -326,6 +335,7 @@ foreach entry [lsort -integer -decreasing -index 0 $gates] {
                 [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
             }
         }
+        [$clone findITerm GATE] connect $clone_enable
         set net [odb::dbNet_create $block ${name}_net]
         $net setSigType CLOCK
         [$clone findITerm GCLK] connect $net
