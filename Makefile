@@ -29,6 +29,7 @@ grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_4_eco.odb
 slew: $(BUILD)/5_5_slew.odb
+mend: $(BUILD)/5_6_mend.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -78,7 +79,11 @@ slew_files = $(BUILD)/5_4_eco.odb $(SDC_FILE) flow/common.tcl flow/slew.tcl flow
 slew_settings = RCX_RULES RCX_CAPACITANCE_SCALE MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS ECO_SLEW_BUFFER DRT_END_ITERATION DRT_ANTENNA_ITERATIONS \
     ANTENNA_CELL ANTENNA_MARGIN
 
-finish_files = $(BUILD)/5_5_slew.odb flow/common.tcl flow/finish.tcl
+# Nets that the extraction finds split are routed again
+mend_files = $(BUILD)/5_5_slew.odb $(BUILD)/5_5_slew_open_nets.txt flow/common.tcl flow/mend.tcl
+mend_settings = MIN_ROUTING_LAYER MAX_ROUTING_LAYER DRT_END_ITERATION
+
+finish_files = $(BUILD)/5_6_mend.odb flow/common.tcl flow/finish.tcl
 finish_settings = FILL_CELLS GDS_FILES GDS_EMPTY_CELLS
 
 define refresh_hash
@@ -117,6 +122,7 @@ $(BUILD)/drt.hash: $(drt_files)
 $(BUILD)/eco.hash: $(eco_files)
 $(BUILD)/eco2.hash: $(eco2_files)
 $(BUILD)/slew.hash: $(slew_files)
+$(BUILD)/mend.hash: $(mend_files)
 $(BUILD)/finish.hash: $(finish_files)
 
 # Synthesis through ORFS
@@ -161,6 +167,12 @@ $(BUILD)/5_4_eco.odb: $(BUILD)/eco2.hash | $(foreach corner,$(CORNERS),$(BUILD)/
 $(BUILD)/5_5_slew.odb: $(BUILD)/slew.hash | $(foreach corner,$(CORNERS),$(BUILD)/5_4_eco_$(corner).spef)
 	$(call run_stage,slew)
 
+$(BUILD)/5_5_slew_open_nets.txt: $(BUILD)/5_5_slew_slow.spef scripts/open_nets.py
+	python3 scripts/open_nets.py $< $@
+
+$(BUILD)/5_6_mend.odb: $(BUILD)/mend.hash
+	@$(call run_stage_logged,mend,mend,OPEN_NETS=$(abspath $(BUILD))/5_5_slew_open_nets.txt)
+
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds &: $(BUILD)/finish.hash
 	$(call run_stage,finish)
 
@@ -194,7 +206,7 @@ clocks: $(BUILD)/6_final.odb $(FINAL_SPEFS) flow/clock_report.tcl
 	done
 
 # Standard cells after each stage, by the step that added them
-STAGE_DATABASES = 3_place 4_cts 5_1_grt 5_2_route 5_3_eco 5_4_eco 5_5_slew 6_final
+STAGE_DATABASES = 3_place 4_cts 5_1_grt 5_2_route 5_3_eco 5_4_eco 5_5_slew 5_6_mend 6_final
 
 cell-counts: $(BUILD)/6_final.odb scripts/count_cells.tcl
 	@mkdir -p $(BUILD)/reports

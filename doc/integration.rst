@@ -48,8 +48,11 @@ Port budgets
 
 Every budget counts from the mean arrival of its clock at the block's
 registers, midway between the early and late arrivals, and not from the clock
-pin. The block's Liberty views carry the resulting arcs, insertion delay
-included, so your timing with them needs no other correction.
+pin. The block's Liberty views carry the resulting arcs with the insertion
+delay included. Their setup and hold values already hold the block's 5% OCV,
+while their delays are written without derates, so derate ``pde`` like any
+other cell in your own timing. The views are timed from ideal port edges, so
+your own drivers and loads come on top.
 
 .. list-table:: Budgets outside the block (ns, functional mode)
    :header-rows: 1
@@ -352,7 +355,10 @@ typical-only model.
    * - Reset pins
      - Bounded inside the block only, with no budget outside.
    * - Hand-off views
-     - Written from the signed-off database, but the LEF, the Liberty models
-       and the netlist were not checked on their own.
+     - Read back once, as a record (``make readback``): the netlist links with
+       the LEF and both Liberty models, the GDS holds every pin label, and the
+       models' port arcs agree with the block's own timing. The sign-off
+       command itself was not run on the views, and the netlist was not
+       simulated from them.
 
 The hand-off set and how it is built are listed in the release notes.

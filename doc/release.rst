@@ -127,10 +127,14 @@ again from an existing final database. The set lands in ``build/pde/views``.
      - Netlist without fill cells
    * - ``pde_slow.spef``, ``pde_fast.spef``
      - Extracted parasitics
-   * - ``pde.sdc``
-     - Functional constraints as the timer holds them
+   * - ``pde_func.sdc``, ``pde_shift.sdc``
+     - Functional and scan-shift constraints, resolved so that they need no
+       script of the sign-off command
+   * - ``pde_power.txt``
+     - The three power figures, each with its corner, workload and period
 
-The scan-shift constraints are ``constraints/shift.sdc`` in the repository.
+``make readback`` reads the set back as a chip team would and keeps its log in
+``build/pde/readback``. Its record is in the run records (hand-off set).
 
 Tools
 -----

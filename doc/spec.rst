@@ -619,6 +619,13 @@ These limits come from four constraints:
   switches each cycle, and the region size trades that against the depth of
   the trees below the gates.
 
+The routed tree of the release misses the insertion delay by 0.39 ns and the
+skew by 0.12 ns (3.99 ns and 0.52 ns at the slow corner), because the tree
+above the gates runs around the comb where the placement estimate assumed
+straight wires. The timing closes with that tree (setup +0.183 ns, hold
++0.078 ns at the fast corner), so the budget stands as the aim of the next
+tree and the miss is listed in the release notes.
+
 The port budgets count from the registers' mean arrival, so the insertion
 delay does not shorten them. Only the port registers' distance from that mean
 matters, and the sign-off tool holds it.

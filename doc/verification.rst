@@ -236,3 +236,104 @@ Core clock stop
 clock stop. It fails when more than 2% pass. ``make own-clock-stop-netlist``
 runs the same on the netlist written from a database (``OWN_ODB``). Both stand
 in ``make own-checks``. On the RTL at commit 3cff730, 2 of 93,357 edges pass.
+
+Faults in the own checks
+------------------------
+
+Each own check has a ``[[fault]]`` in ``signoff/pde.toml``. The sign-off tool
+plants it in a copy of the project, runs the check there and expects the check
+to fail with the given line, and expects the same command to pass on a clean
+copy. A fault damages a built file with a short script from ``tests/faults/``,
+or patches the RTL. The faults marked "release" need the routed database and run
+only with ``signoff run --release``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Check
+     - Bad input
+     - Release
+   * - ``outline_grown``
+     - ``own-utilization``
+     - Die and core scaled by 1.05
+     - yes
+   * - ``die_stretched``
+     - ``own-utilization``
+     - Die 10% taller, core unchanged
+     - yes
+   * - ``pin_moved_south``
+     - ``check-floorplan``
+     - ``det_tvalid`` moved to the south edge
+     - no
+   * - ``strip_turned``
+     - ``check-floorplan``
+     - ``u_coef0`` turned from R90 to R270
+     - no
+   * - ``row_in_halo``
+     - ``check-floorplan``
+     - A row next to ``u_tree0`` reaching into its halo
+     - no
+   * - ``channel_unblocked``
+     - ``check-floorplan``
+     - The partial blockage over ch3 removed
+     - no
+   * - ``placed_pin_raised``
+     - ``check-floorplan``
+     - A TopMetal1 shape on ``det_tvalid``
+     - no
+   * - ``chain_cut``
+     - ``check-floorplan``
+     - Scan input of ``u_output.skid_valid_reg`` tied low
+     - no
+   * - ``gates_bypassed``
+     - ``own-gating``
+     - ``u_channel``'s 1,303 flops clocked from the port net
+     - yes
+   * - ``signal_on_topmetal1``
+     - ``own-layers``
+     - A TopMetal1 shape on a signal pin
+     - yes
+   * - ``supply_on_topmetal2``
+     - ``own-layers``
+     - A VDD strap on TopMetal2 in the database
+     - yes
+   * - ``gds_on_topmetal2``
+     - ``own-layers``
+     - A TopMetal2 square in the GDS
+     - yes
+   * - ``scan_enable_tied``
+     - ``own-scan``
+     - Scan enable of ``u_output.skid_valid_reg`` tied low
+     - yes
+   * - ``det_tlast_unreset``
+     - ``own-xcheck-rtl``
+     - Patch that drops the reset of ``det_tlast``
+     - no
+   * - ``det_tlast_reset_tied``
+     - ``own-xcheck-netlist``
+     - Reset pin of ``u_output.det_tlast_reg`` tied high
+     - yes
+   * - ``output_awake_on_ready``
+     - ``own-clock-stop-rtl``
+     - Patch that keeps the output unit awake on ``det_tready``
+     - no
+   * - ``core_stop_open``
+     - ``own-clock-stop-netlist``
+     - Enable of the core clock stop tied high
+     - yes
+   * - ``idle_clock_running``
+     - ``own-power``
+     - Enable of the core clock stop tied high
+     - yes
+   * - ``quarter_at_full_rate``
+     - ``own-power``
+     - The quarter-rate case replaced by the full-rate workload
+     - yes
+
+A power fault cannot fail the quarter-rate share alone by damaging the design,
+because the quarter run is about a third full load and two thirds idle, so
+power added at all times fails the idle share too. ``quarter_at_full_rate``
+replaces the test case instead. The floorplan check's utilization and outline
+items have no fault of their own, since a larger outline also moves the comb
+and the pins; ``own-utilization`` covers both on the final database.

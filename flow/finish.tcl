@@ -1,7 +1,7 @@
 # Fill, final database and GDS
 
 source [file join [file dirname [info script]] common.tcl]
-open_stage [file join $::env(STAGE_DIR) 5_5_slew.odb]
+open_stage [file join $::env(STAGE_DIR) 5_6_mend.odb]
 set block [ord::get_db_block]
 set reports [file join $::env(STAGE_DIR) reports]
 file mkdir $reports

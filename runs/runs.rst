@@ -308,6 +308,182 @@ yet.
      - 35,699 placed
      - 0.731
      - 55.0%
+   * - place-6 (derived outline)
+     - 3a602e3
+     - placement
+     - +0.99
+     - 0
+     - not run
+     - not run
+     - not run
+     - 30,318
+     - 0.645
+     - 53.6%
+   * - cts-10 (signoff-5 tree)
+     - 3a602e3
+     - clock tree
+     - +0.72
+     - 0
+     - +0.04 (fast)
+     - not run
+     - not run
+     - not read
+     - 0.721
+     - 55.8%
+   * - cts-11 (gates cloned, 250 um)
+     - 06d8fab (before)
+     - clock tree
+     - +0.01
+     - 0
+     - +0.03 (fast)
+     - not run
+     - not run
+     - 35,785
+     - not read
+     - not read
+   * - cts-12 (no dummy loads)
+     - 06d8fab (before)
+     - clock tree
+     - +0.03
+     - 0
+     - +0.04 (fast)
+     - not run
+     - not run
+     - not read
+     - not read
+     - not read
+   * - cts-13 (buffers every 300 um)
+     - 06d8fab (before)
+     - clock tree
+     - +0.07
+     - 0
+     - +0.04 (fast)
+     - not run
+     - not run
+     - 35,026
+     - 0.744
+     - 56.5%
+   * - cts-14 (regional drivers)
+     - 06d8fab (before)
+     - clock tree
+     - +0.05
+     - 0
+     - +0.04 (fast)
+     - not run
+     - not run
+     - 34,939
+     - 0.744
+     - 56.5%
+   * - cts-15 (clone regions 400 um)
+     - 06d8fab
+     - clock tree
+     - +0.27
+     - 0
+     - +0.03 (fast)
+     - not run
+     - not run
+     - 34,054
+     - 0.723
+     - 55.9%
+   * - cts-16 (clone regions 600 um)
+     - 06d8fab (before)
+     - clock tree
+     - +0.42
+     - 0
+     - +0.04 (fast)
+     - not run
+     - not run
+     - 33,617
+     - 0.712
+     - 55.6%
+   * - grt-6 (clone regions 250 um)
+     - 06d8fab (before)
+     - global route
+     - +0.19
+     - 0
+     - +0.04 (fast)
+     - 0
+     - not run
+     - not read
+     - not read
+     - not read
+   * - grt-7
+     - 06d8fab
+     - global route
+     - -0.55
+     - -3.59
+     - -0.15 (fast), TNS -4.38
+     - 0
+     - not run
+     - not read
+     - not read
+     - not read
+   * - final-1
+     - 06d8fab
+     - final
+     - -0.192
+     - -0.200
+     - +0.032 (fast)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - cts-17 (RTL gates not cloned)
+     - ec5b9e2 (before)
+     - clock tree
+     - +0.33
+     - 0
+     - +0.04 (fast)
+     - not run
+     - not run
+     - 33,856
+     - 0.715
+     - 55.7%
+   * - grt-8 (RTL gates not cloned)
+     - ec5b9e2 (before)
+     - global route
+     - +0.12
+     - 0
+     - -0.01 (fast), TNS -0.007
+     - 0
+     - not run
+     - not read
+     - not read
+     - not read
+   * - cts-18 (clones' own enables)
+     - ec5b9e2
+     - clock tree
+     - +0.16
+     - 0
+     - +0.03 (fast)
+     - not run
+     - not run
+     - 34,125
+     - 0.724
+     - 55.9%
+   * - grt-9
+     - ec5b9e2
+     - global route
+     - +0.12
+     - 0
+     - +0.01 (fast)
+     - 0
+     - not run
+     - not read
+     - not read
+     - not read
+   * - final-2
+     - ec5b9e2
+     - final
+     - +0.183
+     - 0
+     - +0.078 (fast)
+     - 0
+     - 0
+     - 35,624 placed
+     - not read
+     - not read
 
 Rows cts-7 and grt-3 have propagated clocks, after repair at both corners,
 with placement and global-route parasitics. The global-route stage was still
@@ -337,6 +513,13 @@ comparison did not apply outside the working checkout). It took 100 minutes on
 8 threads. The layout picture ``runs/pde_final.png`` is written by
 ``make final`` (``build/pde/reports/6_final.png``) and copied here from that run.
 
+The rows from place-6 on belong to the third pass (``runs/third_pass.rst``),
+in the outline derived from the measured growth. The clock tree rows cts-11 to
+cts-16 and cts-17 to cts-18 ran on the same placed database (place-6) with
+placement parasitics, and the global route rows with global-route
+parasitics. final-1 and final-2 are read by ``make timing`` on the final
+database with extracted parasitics, one corner a session.
+
 The records below cover the runs that decided something.
 
 .. toctree::
@@ -351,3 +534,6 @@ The records below cover the runs that decided something.
    signoff_pass1
    second_pass
    clean_signoff
+   third_pass
+   handoff
+   release_1_0

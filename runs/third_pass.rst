@@ -136,3 +136,181 @@ drive the enables' fanout down and give setup back, but deeper trees below
 each gate: 600 um spread the registers over 0.41 ns, so 400 um was kept.
 Regional drivers in front of the gates saved balancing cells and added a level
 (0.3 ns of insertion) and hold cells.
+
+Enables of the cloned gates
+---------------------------
+
+The first routed build with clone regions of 400 um (commit 06d8fab) ended at
+-0.192 ns (final-1):
+
+.. code-block:: text
+
+   Startpoint: u_channel.active_reg
+   Endpoint: u_channel.flush_i[7]_reg
+     2    0.114    0.723    0.592    5.238 ^ fanout14257/X (sg13g2_buf_1)
+     9    0.211    1.335    1.177    6.423 ^ fanout14462/X (sg13g2_buf_1)
+     6    0.138    0.874    0.728    7.539 ^ fanout14237/X (sg13g2_buf_1)
+     8    0.164    1.036    1.045    8.588 ^ fanout13916/X (sg13g2_buf_1)
+                                    -0.192   slack (VIOLATED)
+
+``u_channel``'s active flag enables its unit gate, which had 16 clones across
+the band, and the fanout tree that repair built to them from
+``sg13g2_buf_1`` also carried the flag's logic loads (4.3 ns). The SRAM
+wrappers' enables reached the core clock stop's flag the same way. A variant
+that left the RTL's own gates uncloned (cts-17, grt-8) put the registers at
+3.65 to 4.00 ns, 0.27 ns later than with clones. Instead, each gate with clones
+now drives its clones' enables through a ``sg13g2_buf_4`` of its own, so the
+logic keeps the original net (cts-18, grt-9: +0.12 ns setup and +0.01 ns hold
+at global route, against -0.55 and -0.15 ns).
+
+The ECO had closed final-1's path at +0.04 ns in its own view, because the
+nets that it adds have no wires until they are routed again. Its margins are
+now 0.10 ns for setup and 0.08 ns for hold, which also keeps hold at the fast
+corner from falling below the +0.051 ns of signoff-5 (final-1: +0.032 ns).
+
+Results
+-------
+
+The routed build of commit ec5b9e2 (final-2) closed in both modes. The
+same commit built from a clean checkout gave the same database, which is the
+release database (see the release record).
+
+.. list-table:: ``clk_core`` arrivals at the registers, ``make clocks`` (ns, extracted parasitics)
+   :header-rows: 1
+
+   * - Corner
+     - signoff-5 (min, mean, max)
+     - Skew
+     - final-2 (min, mean, max)
+     - Skew
+   * - slow
+     - 4.524, 4.829, 5.287
+     - 0.763
+     - 3.471, 3.695, 3.991
+     - 0.520
+   * - typical
+     - 2.831, 3.001, 3.273
+     - 0.443
+     - 2.175, 2.303, 2.526
+     - 0.351
+   * - fast
+     - 1.916, 1.990, 2.174
+     - 0.259
+     - 1.455, 1.525, 1.697
+     - 0.242
+
+The SRAM clock pins lead the registers' mean by 0.92 to 1.13 ns at the slow
+corner. The port registers lie within 0.036 ns of the mean.
+
+The tree missed its budget of 3.60 ns and 0.40 ns at the slow corner by
+0.39 ns and 0.12 ns. At the clock tree stage, with placement parasitics, the
+registers spanned 3.41 to 3.67 ns. The routed tree is 0.3 ns slower and
+spreads 0.26 ns wider, mostly in the tree above the gates, whose long runs to
+the channels' feet were estimated as straight wires and routed around the
+comb. The skew that remains comes from the balancing tolerance (0.08 ns at
+three gate levels) and from these detours; balancing on the routed tree was
+not tried.
+
+.. list-table:: Standard cells after each stage, ``make cell-counts``
+   :header-rows: 1
+
+   * - Stage
+     - Placed
+     - Repair
+     - Tree
+     - Gate clones
+     - Balancing
+     - Hold
+     - Antenna
+   * - placement
+     - 30,318
+     - 6,229
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - clock tree
+     - 34,125
+     - 6,377
+     - 2,417
+     - 316
+     - 604
+     - 163
+     - 0
+   * - global route
+     - 35,072
+     - 6,386
+     - 2,417
+     - 316
+     - 604
+     - 266
+     - 835
+   * - detailed route
+     - 35,129
+     - 6,386
+     - 2,417
+     - 316
+     - 604
+     - 266
+     - 892
+   * - first ECO
+     - 35,597
+     - 6,493
+     - 2,417
+     - 316
+     - 604
+     - 584
+     - 917
+   * - final
+     - 35,624
+     - 6,501
+     - 2,417
+     - 316
+     - 604
+     - 593
+     - 923
+
+The placed design holds 23,209 synthesized cells, 880 ties and 6,229 repair
+buffers (30,318). The fanout limit of 8 forces a buffer tree on every wide
+net, and those buffers are most of the repair column. The 5,306 cells added
+after placement are the tree (2,417 buffers, 316 gate clones, 89 enable
+buffers counted with the logic), 604 balancing cells, 593 hold buffers, 923
+antenna diodes, 294 repair and ECO buffers and 70 tie cells beside the
+SRAMs. signoff-5 had 1,009 balancing
+cells (524 delay cells and 485 dummy loads of the tree builder) and 736 hold
+buffers.
+
+.. list-table:: Timing of final-2, ``make timing`` (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+   * - func
+     - slow
+     - +0.183
+     - 0
+     - +0.201
+   * - func
+     - fast
+     - +3.156
+     - 0
+     - +0.078
+   * - shift
+     - slow
+     - +6.099
+     - 0
+     - +0.201
+   * - shift
+     - fast
+     - +7.514
+     - 0
+     - +0.078
+
+Hold at the fast corner is +0.078 ns (signoff-5: +0.051 ns). Setup is
++0.183 ns (signoff-5: +0.257 ns on ``det_tready``); the worst path is now a
+gate clone's enable. The quarter-rate power share is given in the release
+record.
