@@ -10,8 +10,6 @@ pins. The ports, packets and records are given in the interface document.
 The outline and the pin positions below are written from the floorplan database
 by ``scripts/pin_table.tcl``, which names its database in the first line of each
 table's source. Timing, clock and power figures name the run that produced them.
-Figures from signoff-5 were measured on the previous outline (2,165.28 x
-1,665.60 um), and the release run replaces them.
 
 Outline
 -------
@@ -102,7 +100,7 @@ Balance your trees to the block's clock pins with the insertion delays below.
 The budget reference is the clock's mean arrival that the port budgets count
 from. The port registers are the registers on the stream ports' paths.
 
-.. list-table:: Clock arrival at the block's registers (ns, signoff-5, ``make clocks`` with extracted parasitics)
+.. list-table:: Clock arrival at the block's registers (ns, final-2, ``make clocks`` with extracted parasitics)
    :header-rows: 1
 
    * - Clock
@@ -113,40 +111,40 @@ from. The port registers are the registers on the stream ports' paths.
      - Port registers, farthest from the late mean
    * - ``clk_core``
      - slow
-     - 4.524, 4.829, 5.287
-     - 4.369
-     - 4.599
-     - 67, 0.079
+     - 3.471, 3.695, 3.991
+     - 3.343
+     - 3.519
+     - 67, 0.036
    * - ``clk_core``
      - typical
-     - 2.831, 3.001, 3.273
-     - 2.715
-     - 2.858
-     - 67, 0.040
+     - 2.175, 2.303, 2.526
+     - 2.084
+     - 2.194
+     - 67, 0.019
    * - ``clk_core``
      - fast
-     - 1.916, 1.990, 2.174
-     - 1.800
-     - 1.895
-     - 67, 0.019
+     - 1.455, 1.525, 1.697
+     - 1.379
+     - 1.452
+     - 67, 0.015
    * - ``clk_pix``
      - slow
-     - 1.307, 1.327, 1.501
-     - 1.201
-     - 1.264
-     - 14, 0.038
+     - 1.304, 1.326, 1.380
+     - 1.200
+     - 1.263
+     - 14, 0.054
    * - ``clk_pix``
      - typical
-     - 0.817, 0.834, 0.931
+     - 0.821, 0.834, 0.859
      - 0.754
      - 0.794
-     - 14, 0.017
+     - 14, 0.025
    * - ``clk_pix``
      - fast
-     - 0.546, 0.556, 0.618
+     - 0.547, 0.556, 0.570
      - 0.503
-     - 0.529
-     - 14, 0.012
+     - 0.530
+     - 14, 0.014
 
 Drive ``clk_core`` at 120 MHz and ``clk_pix`` at 24 MHz from unrelated sources.
 The SRAM clock pins are taken from the ``clk_core`` trunk about 1 ns ahead of the
@@ -201,7 +199,7 @@ reset synchronizers so that the reset pins reach every flop directly.
    * - Chain
      - Ports
      - Clock
-     - Flops (signoff-5)
+     - Flops (final-2)
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk_pix``
@@ -212,7 +210,7 @@ reset synchronizers so that the reset pins reach every flop directly.
      - 837 each, but 838 in chains 4 and 7
 
 The chains are cut by placement, so which of them holds 838 flops can change
-from one layout to the next. No chain inverts its data (signoff-5), so a bit
+from one layout to the next. No chain inverts its data (final-2), so a bit
 driven on ``scan_in`` appears unchanged on ``scan_out`` after as many shift cycles
 as the chain has flops. Against the shift clock's edge at the chain's registers,
 ``scan_in`` must change no earlier than that edge and settle within 10 ns of it,
@@ -235,20 +233,20 @@ a TopMetal2 strap crosses a TopMetal1 strap of its net. A 2.2 um strap takes one
 column of TopVia2 (0.9 um cut with 0.5 um of enclosure). Any TopMetal2 strap that
 crosses the block inside the core's height reaches every strap of its net.
 
-The block's static drop, with the straps held ideal, was 0.071% on VSS and 0.038%
-on VDD (signoff-5, workload power at the typical corner). The drops of the block
+The block's static drop, with the straps held ideal, was 0.054% on VSS and 0.059%
+on VDD (signoff-7, workload power at the typical corner). The drops of the block
 and of your grid add. The specification allows 3% of each rail in all and does
 not divide it between the levels, so reserve 0.1% of each rail for the block and
-plan your grid down to the straps for the rest. The drop along a strap itself is small. The
-workload's 5.96 mW (signoff-5) over 42 straps of each net gives 74 nA a micron,
-and a 2.2 um strap at 0.021 ohm per square drops 0.9 mV (0.075%) if you feed it
-from one end only, but less than 0.002% if a TopMetal2 strap of its net crosses
-every 400 um.
+plan your grid down to the straps for the rest. The drop along a strap itself is
+small. The workload's 7.76 mW (signoff-7) over 42 straps of each net gives 98 nA
+a micron, and a 2.2 um strap at 0.021 ohm per square drops 1.2 mV (0.10%) if you
+feed it from one end only, but less than 0.002% if a TopMetal2 strap of its net
+crosses every 400 um.
 
 TopMetal2 over the block
 ------------------------
 
-The block draws nothing on TopVia2 or TopMetal2 (own check on the signoff-5
+The block draws nothing on TopVia2 or TopMetal2 (own check on the final-2
 GDS), so TopMetal2 over the block is yours, for your grid and, if you need
 them, your signals. Place TopVia2 only on the block's VDD and VSS straps. Your
 TopMetal2 must meet the kit's TM2.bR rule (5 um between lines where one is wider
@@ -291,10 +289,11 @@ Power
 
 The three power figures come from the netlist of the final database with the
 activity of the testbench's ``workload``, ``quarter`` and ``idle`` runs, at the
-typical corner with extracted typical parasitics (signoff-5, ``make own-checks``).
-The targets apply to the standard cells.
+typical corner with extracted typical parasitics (final-2, ``make own-checks``).
+The targets apply to the standard cells. The same figures, with their windows,
+are in ``pde_power.txt`` of the hand-off set.
 
-.. list-table:: Power (mW, typical corner, signoff-5)
+.. list-table:: Power (mW, typical corner, final-2)
    :header-rows: 1
 
    * - Run
@@ -303,25 +302,25 @@ The targets apply to the standard cells.
      - Macros
      - Share of full load (target)
    * - Full load (``workload``, 640x96 frames at the 60 frames/s line timing)
-     - 5.890
-     - 3.446
+     - 7.774
+     - 5.291
      - 0.426
      - 100%
    * - Quarter frame rate (``quarter``)
-     - 2.209
-     - 1.310
+     - 2.698
+     - 1.789
      - 0.037
-     - 37.5% (at most 40%)
+     - 34.7% (at most 40%)
    * - Idle (``idle``)
-     - 0.472
-     - 0.356
+     - 0.392
+     - 0.276
      - 0.003
-     - 8.0% (at most 15%)
+     - 5.0% (at most 15%)
 
 Not signed off
 --------------
 
-The block passes the installed sign-off command (signoff-5, SIGNOFF PASS). The
+The block passes the installed sign-off command (signoff-7, SIGNOFF PASS). The
 following were not signed off, or rest on the kit's abstract views or on a
 typical-only model.
 
@@ -330,8 +329,10 @@ typical-only model.
 
    * - Item
      - Status
-   * - New outline
-     - Not signed off. Every signoff-5 figure here is from the previous outline.
+   * - Clean-checkout release run
+     - The clean-checkout ``make signoff`` of the release commit was stopped
+       in detailed routing, and ``signoff run --release`` has not run. See the
+       release notes.
    * - SRAM internals
      - Abstract. DRC and LVS treat the kit's SRAMs as black boxes.
    * - Power figures and IR drop

@@ -12,9 +12,13 @@ corner. How you connect it is described in the integration guide.
 Release run
 -----------
 
-The two tables below hold the figures of signoff-5, the ``make signoff`` run from
-a clean checkout of commit 3cff730 on the previous outline. The release run
-replaces every value and run name in them.
+Release 1.0 is cut from commit c0b3a19. Its final database was built in the
+working checkout with the committed flow at 8 threads, and the installed
+sign-off command ran on it with the lock compared (signoff-7). A clean-checkout
+``make signoff`` of the same commit rebuilt synthesis, placement and the clock
+tree byte for byte equal to that database and was stopped in detailed routing,
+so the release record of a clean checkout and ``signoff run --release`` are
+still open (see Open items).
 
 .. list-table:: Release record
    :header-rows: 1
@@ -22,19 +26,18 @@ replaces every value and run name in them.
    * - Item
      - Value
    * - Commit
-     - 3cff730
+     - c0b3a19
    * - Run
-     - signoff-5, ``make signoff`` from a clean checkout, 100 minutes on 8 threads
+     - signoff-7, the whole sign-off run with ``--record`` on the database of
+       final-2 after the mend stage, working checkout, 8 threads
    * - Sign-off verdict
-     - ``SIGNOFF PASS pde: 28 passed``, both modes, every corner (the lock
-       comparison did not apply outside the working checkout)
+     - ``SIGNOFF PASS pde: 30 passed``, lock and goals compared, both modes, every corner
    * - Own checks
-     - ``own checks PASS``, and the core clock stop check passed afterwards on the
-       same database
+     - ``own checks PASS`` on the same database
    * - Open sign-off items
-     - none
+     - none in ``signoff/pending``
    * - Die
-     - 2,165.28 x 1,665.60 um
+     - 2,143.68 x 1,648.98 um (3.535 mm2)
 
 .. list-table:: Targets and results
    :header-rows: 1
@@ -45,60 +48,60 @@ replaces every value and run name in them.
      - Run
    * - Core clock
      - 120 MHz at the slow corner, 5% OCV, 250 ps setup uncertainty
-     - WNS +0.257 ns, TNS 0, both modes
-     - signoff-5
+     - WNS +0.183 ns, TNS 0, both modes
+     - signoff-7
    * - Hold
      - met at both corners, 50 ps uncertainty
-     - WNS +0.051 ns at the fast corner
-     - signoff-5
+     - WNS +0.078 ns at the fast corner
+     - signoff-7
    * - Lane cycles a window position
      - at most 77
      - 31
-     - signoff-5, bench workload
+     - signoff-7, bench workload
    * - Pixel stalls inside frames
      - 0
      - 0
-     - signoff-5, bench workload
+     - signoff-7, bench workload
+   * - Outline
+     - die at most 3.54 mm2, 1.3:1
+     - 3.535 mm2, 1.300:1
+     - signoff-7, own checks
    * - Utilization
      - 56% (cells and macros over the core)
-     - 55.0%
-     - signoff-5, own checks
-   * - Outline
-     - 1.3:1
-     - 1.300:1
-     - signoff-5, own checks
+     - 56.3%
+     - own checks
    * - Flops behind clock gates
      - at least 90%
      - 99.3% (6,050 of 6,091)
-     - signoff-5, own checks
+     - own checks
    * - Static IR drop
      - within 3% of each rail
-     - 0.071% (VSS), 0.038% (VDD)
-     - signoff-5
+     - 0.054% (VSS), 0.059% (VDD)
+     - signoff-7
    * - Idle power
      - at most 15% of full load
-     - 8.0%
-     - signoff-5, own checks
+     - 5.0% (0.392 of 7.774 mW)
+     - own checks
    * - Power at a quarter of the frame rate
      - at most 40% of full load
-     - 37.5%
-     - signoff-5, own checks
+     - 34.7% (2.698 of 7.774 mW)
+     - own checks
    * - Scan chains
      - 8, chain 0 on ``clk_pix``, chains 1 to 7 within 10%
      - 230 and 837 to 838 flops, shift simulation passes
-     - signoff-5, own checks
+     - own checks
    * - Routing layers
      - signals on Metal1 to Metal5, nothing on TopMetal2
      - signals on Metal2 to Metal5, nothing on TopVia2 or TopMetal2
-     - signoff-5, own checks
+     - own checks
    * - DRC and LVS
      - clean, no waiver
-     - 0 DRC markers, LVS clean
-     - signoff-5
+     - 0 DRC markers (kit deck), LVS clean
+     - signoff-7
    * - Coverage
      - 90% of lines and branches
-     - 100% and 100%
-     - signoff-5
+     - 100% and 100% (1,419 lines, 762 branches)
+     - signoff-7
 
 The power figures in milliwatts and the clock arrivals that you need for your own
 tree are tabled in the integration guide.
@@ -142,7 +145,7 @@ Tools
 ``scripts/tool_versions.sh`` prints the version of every tool that the build
 needs, and fails when one is missing. Keep its output with the release record.
 The versions below were printed in the build environment, whose Yosys, Verilator
-and sign-off command match those in the logs of signoff-5.
+and sign-off command match those in the logs of signoff-7.
 
 .. list-table::
    :header-rows: 1
@@ -175,16 +178,25 @@ their files. Two installations with the same digest hold the same files.
 Open items
 ----------
 
-Nothing stood in the sign-off pending list at signoff-5. The outline has since
-been rebuilt (die 2,143.68 x 1,648.98 um), and that layout has not been through
-sign-off yet. Six mutants survive the testbench, within the sign-off bars. Four
-of them only keep the core clock stop open, which no port shows, and the
-project's clock stop check catches each of them. The verification guide explains
-why the other two cannot be seen at the ports.
-
-The specification gives the chip 3% static drop on each rail and does not
-divide it between the chip and the block. The integration guide asks for 0.1%
-for the block, while the block's own sign-off still checks against the whole 3%.
+* The clean-checkout ``make signoff`` of commit c0b3a19 was stopped in detailed
+  routing, after it had rebuilt the synthesized netlist and the placed and
+  clock-tree databases equal to those of signoff-7. The release record of a
+  clean checkout is therefore not kept yet.
+* ``signoff run --release`` has not run on the release database. The faults of
+  the own checks have run only on the signoff-5 database, with the release
+  flags taken off in a scratch copy of the configuration (19 of 19 failed as
+  intended).
+* The clock tree misses its budget at the slow corner: 3.99 ns of insertion
+  delay against 3.60 ns and 0.52 ns of skew against 0.40 ns (see the
+  specification, Clocking).
+* Six mutants survive the testbench, within the sign-off bars. Four of them
+  only keep the core clock stop open, which no port shows, and the project's
+  clock stop check catches each of them. The verification guide explains why
+  the other two cannot be seen at the ports.
+* The specification gives the chip 3% static drop on each rail and does not
+  divide it between the chip and the block. The integration guide asks for
+  0.1% for the block, while the block's own sign-off still checks against the
+  whole 3%.
 
 Known limitations
 -----------------

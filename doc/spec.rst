@@ -617,7 +617,9 @@ These limits come from four constraints:
 * Idle power. The core clock stop sits above every tree buffer, so the depth
   of the tree costs no idle power. At full load every buffer above the gates
   switches each cycle, and the region size trades that against the depth of
-  the trees below the gates.
+  the trees below the gates. With regions of 400 um the clock draws 5.29 mW
+  of the 7.77 mW at full load, against 3.45 of 5.89 mW with one gate for each
+  enable.
 
 The routed tree of the release misses the insertion delay by 0.39 ns and the
 skew by 0.12 ns (3.99 ns and 0.52 ns at the slow corner), because the tree

@@ -263,3 +263,49 @@ To repeat the record on another database, run ``make views``,
 ``make power-figures`` and ``make readback`` with ``BUILD`` set to its build
 folder. ``make power-figures`` reads the output of the own power check from
 ``POWER_LOG`` (``build/own/logs/power_check.log``).
+
+Release database
+----------------
+
+``make views``, ``make power-figures`` (after ``make own-checks``) and ``make
+readback`` ran again on the final-2 database of commit c0b3a19 in the working
+checkout. The set:
+
+.. code-block:: text
+
+   FILE pde.gds 52511132 bytes sha256 3c2e6ba00a78
+   FILE pde.lef 20974 bytes sha256 e20cac0e264c
+   FILE pde.v 4636734 bytes sha256 70ece3e6dbb3
+   FILE pde_slow.lib 82454 bytes sha256 7d18807b20a8
+   FILE pde_slow.spef 42407320 bytes sha256 55582c4d0d64
+   FILE pde_fast.lib 82454 bytes sha256 060044aa3ee5
+   FILE pde_fast.spef 42407320 bytes sha256 9dd9387a2667
+   FILE pde_func.sdc 35149 bytes sha256 e342c1ddd849
+   FILE pde_shift.sdc 39553 bytes sha256 a11d44c90407
+   FILE pde_power.txt 1010 bytes sha256 d9f2b9e7b01f
+   SOURCE build/pde/6_final.odb 78640380 bytes sha256 8737bf6d98ef
+
+The first read-back failed one item: the ``clk_core`` pin now drives the core
+clock stop's gate directly, which the tolerance's premise did not name:
+
+.. code-block:: text
+
+   FAIL arcs clk_core: the port drives ['sg13g2_slgcp_1'], so the tolerance does not hold
+   READBACK FAIL: 57 passed, 1 failed
+
+In the kit's slow tables the gate's delay from ``CLK`` rises by at most 0.54 ns
+for each ns of input transition, inside the 0.60 ns that the tolerance assumes,
+so the gate joined the cells that the premise allows. Every arc had passed in
+that run too, with differences of at most 0.024 ns. The second read-back:
+
+.. code-block:: text
+
+   PASS link: top links pde from pde.lef (2143680 x 1648980 database units) and the slow, fast models, 103 pins connected
+   PASS GDS top cell: pde, 268 cells
+   PASS GDS pins: a label on the shape of each of the 105 LEF pins
+   PASS SDC func slow setup: worst slack 0.1833 ns (TNS 0.0000) from the resolved SDC on the netlist, 0.1833 ns (TNS 0.0000) from constraints/func.sdc on the database
+   PASS SDC func fast hold: worst slack 0.0777 ns (TNS 0.0000) from the resolved SDC on the netlist, 0.0777 ns (TNS 0.0000) from constraints/func.sdc on the database
+   PASS arc slow det_tready setup: 2 arcs, worst det_tready fall: model -0.98698 ns, block -1.00469 ns, difference +0.01771 ns, tolerance 0.12416 ns
+   PASS arc fast det_tdata[*] clock_to_output_late: 128 arcs, worst det_tdata[28] rise: model 1.84907 ns, block 1.82813 ns, difference +0.02094 ns, tolerance 0.09631 ns
+   PASS power figures: full load 7.774 mW, idle 0.392 mW, quarter frame rate 2.698 mW
+   READBACK PASS: 57 passed, 0 failed

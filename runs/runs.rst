@@ -484,6 +484,17 @@ yet.
      - 35,624 placed
      - not read
      - not read
+   * - signoff-7 (mend stage, lock compared)
+     - c0b3a19
+     - sign-off
+     - +0.183
+     - 0
+     - +0.078 (fast)
+     - 0
+     - 0 (kit deck)
+     - 35,624 placed
+     - 0.737
+     - 56.3%
 
 Rows cts-7 and grt-3 have propagated clocks, after repair at both corners,
 with placement and global-route parasitics. The global-route stage was still
@@ -518,7 +529,10 @@ in the outline derived from the measured growth. The clock tree rows cts-11 to
 cts-16 and cts-17 to cts-18 ran on the same placed database (place-6) with
 placement parasitics, and the global route rows with global-route
 parasitics. final-1 and final-2 are read by ``make timing`` on the final
-database with extracted parasitics, one corner a session.
+database with extracted parasitics, one corner a session. signoff-7 is the
+whole sign-off run with ``--record`` on final-2's database after the mend
+stage (commit c0b3a19), in the working checkout with the lock compared:
+``SIGNOFF PASS pde: 30 passed``. Its timing equals final-2's.
 
 The records below cover the runs that decided something.
 
@@ -536,4 +550,3 @@ The records below cover the runs that decided something.
    clean_signoff
    third_pass
    handoff
-   release_1_0

@@ -311,6 +311,85 @@ buffers.
      - +0.078
 
 Hold at the fast corner is +0.078 ns (signoff-5: +0.051 ns). Setup is
-+0.183 ns (signoff-5: +0.257 ns on ``det_tready``); the worst path is now a
-gate clone's enable. The quarter-rate power share is given in the release
-record.
++0.183 ns (signoff-5: +0.257 ns on ``det_tready``).
+
+.. list-table:: Standard-cell power, ``make own-checks`` (mW, typical corner)
+   :header-rows: 1
+
+   * - Run
+     - signoff-5
+     - Of which clock
+     - final-2
+     - Of which clock
+   * - Full load
+     - 5.890
+     - 3.446
+     - 7.774
+     - 5.291
+   * - Quarter frame rate
+     - 2.209 (37.5%)
+     - 1.310
+     - 2.698 (34.7%)
+     - 1.789
+   * - Idle
+     - 0.472 (8.0%)
+     - 0.356
+     - 0.392 (5.0%)
+     - 0.276
+
+Both shares moved away from their limits (idle 5.0% against 15%, quarter rate
+34.7% against 40%), but the full-load power rose by 1.88 mW, all of it in the
+clock. The tree above the gates switches every cycle while the core runs, and
+it now reaches 405 gates and their root buffers instead of 207 gates. The
+specification sets no limit on full-load power; the region size of the clones
+trades this power against the depth of the gated trees.
+
+The routed build also left one tie net split (``tie_u_psum_90_net`` to
+``u_psum``'s BIST pins): its extracted resistors kept ``A_BIST_ADDR[0]`` and
+``[1]`` apart from the tie cell, although the detailed router reported no
+marker, and the sign-off parasitics check failed on it. A mend stage (commit
+c0b3a19) now reads the extracted parasitics after the electrical ECO, clears
+every split net and routes it again (690 s); the final database then has no
+split net and the same timing.
+
+Sign-off
+--------
+
+``make signoff`` in the working checkout at commit c0b3a19 took the final
+database after the mend stage, wrote the views and reports, ran the own checks
+and the whole sign-off run with ``--record`` (signoff-7):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 1874 s
+   PASS  goals        2 of 2 items passed
+   figures: bench_window_cycles=31 bench_pixel_stall_cycles=0 synth_cells=24990 die_area_um2=3.5349e+06 core_area_um2=3.3399e+06 cell_area_um2=7.3746e+05 wire_length_um=2.8592e+06 power_mw=7.755 period_ns=8.333 setup_slack_ns=0.18331 hold_slack_ns=0.077656 timed_endpoints=27536 exceptions=16 excepted_endpoints=112 max_delays_ns=8.333
+   SIGNOFF PASS pde: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The own checks of the same run:
+
+.. code-block:: text
+
+   XCHECK PASS pix_tready 1, det_tvalid 0, det_tlast 0, scan_out 00000000
+   PASS utilization: 56.3% of a 3.340 mm2 core, +0.3 points from the 56% target (limit 1.0)
+   PASS outline: die 2143.7 x 1649.0 um, 1.300:1, +0.00% from 1.30:1 landscape (limit 1%)
+   PASS gated flops: 6050 of 6091 flops (99.3%) behind a clock gate, target at least 90%
+   PASS chip layers: 0 shapes on TopVia2 or TopMetal2 in 6_final.gds
+   SCAN PASS
+   CLOCK STOP PASS 2 of 93357 core clock edges passed the stop (0.0%, limit 2.0%)
+   PASS idle power: 0.392 mW, 5.0% of full load (7.774 mW), limit 15%
+   PASS quarter power: 2.698 mW, 34.7% of full load (7.774 mW), limit 40%
+   own checks PASS
+
+The same six mutants as in signoff-5 survive (8, 10, 12, 29, 95 and 110).
+A clean-checkout ``make signoff`` of commit c0b3a19 rebuilt the synthesized
+netlist and the placed and clock-tree databases byte for byte equal to those
+above; its global-route database differed in bytes with the same slack, and
+it was stopped in detailed routing to leave the cores to the sign-off run, so
+no release record of a clean checkout exists yet.

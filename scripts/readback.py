@@ -25,12 +25,13 @@ ACCEPTED = (
 OWN_LINE = re.compile(r"^(LINK|ARC|NOARC|SLACK|SLEW|SDC|STEP|MISSING) ")
 
 # Share of a port's transition that shows in the delay behind the port
-# Each port drives buffers or delay cells (and antenna diodes). In the kit's
-# slow tables their delay rises by at most 0.60 ns for each ns of input
-# transition, and their output transition by less than 0.04 ns, so the
-# next stage adds almost nothing.
+# Each port drives buffers, delay cells or the core clock stop's gate (and
+# antenna diodes). In the kit's slow tables their delay rises by at most
+# 0.60 ns for each ns of input transition (sg13g2_slgcp_1 from CLK: 0.54),
+# and their output transition by less than 0.04 ns, so the next stage adds
+# almost nothing.
 SLEW_SHARE = 0.7
-FIRST_CELLS = re.compile(r"^sg13g2_(buf_\d+|dlygate4sd\d_1|antennanp)$")
+FIRST_CELLS = re.compile(r"^sg13g2_(buf_\d+|dlygate4sd\d_1|antennanp|slgcp_1)$")
 # Rounding of the Liberty values and of the printed delays, in ns
 ROUNDING = 0.00002
 
