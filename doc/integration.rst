@@ -320,7 +320,9 @@ are in ``pde_power.txt`` of the hand-off set.
 Not signed off
 --------------
 
-The block passes the installed sign-off command (signoff-7, SIGNOFF PASS). The
+The block passes the installed sign-off command: signoff-8, ``make signoff``
+from a clean checkout of the release commit, and signoff-9, the same build
+with ``--release``, both end in SIGNOFF PASS. The
 following were not signed off, or rest on the kit's abstract views or on a
 typical-only model.
 
@@ -329,10 +331,9 @@ typical-only model.
 
    * - Item
      - Status
-   * - Clean-checkout release run
-     - The clean-checkout ``make signoff`` of the release commit was stopped
-       in detailed routing, and ``signoff run --release`` has not run. See the
-       release notes.
+   * - The kit's extra DRC rules
+     - Not run. The sign-off command leaves them out at a release of over
+       10,000 cells; the kit's main deck ran with no marker.
    * - SRAM internals
      - Abstract. DRC and LVS treat the kit's SRAMs as black boxes.
    * - Power figures and IR drop

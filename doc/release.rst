@@ -12,13 +12,15 @@ corner. How you connect it is described in the integration guide.
 Release run
 -----------
 
-Release 1.0 is cut from commit c0b3a19. Its final database was built in the
-working checkout with the committed flow at 8 threads, and the installed
-sign-off command ran on it with the lock compared (signoff-7). A clean-checkout
-``make signoff`` of the same commit rebuilt synthesis, placement and the clock
-tree byte for byte equal to that database and was stopped in detailed routing,
-so the release record of a clean checkout and ``signoff run --release`` are
-still open (see Open items).
+Release 1.0 is commit 09bd68b. ``make signoff`` in a fresh clone of that
+commit, with a build folder that started empty, rebuilt every stage from
+synthesis to GDS at 8 threads, wrote the hand-off set, ran the own checks and
+then the installed sign-off command with ``--record`` and the lock compared
+(signoff-8). The sign-off command then ran on the same build with
+``--release`` (signoff-9). Commit 09bd68b holds the flow of commit c0b3a19, on
+whose database signoff-7 ran in the working checkout, and the clean build's
+databases are byte for byte equal to that one. The release record in the run
+records holds the lines of both runs.
 
 .. list-table:: Release record
    :header-rows: 1
@@ -26,14 +28,21 @@ still open (see Open items).
    * - Item
      - Value
    * - Commit
-     - c0b3a19
-   * - Run
-     - signoff-7, the whole sign-off run with ``--record`` on the database of
-       final-2 after the mend stage, working checkout, 8 threads
+     - 09bd68b
+   * - Build
+     - signoff-8, ``make signoff`` from a clean checkout, 8 threads, about 145
+       minutes
    * - Sign-off verdict
-     - ``SIGNOFF PASS pde: 30 passed``, lock and goals compared, both modes, every corner
+     - ``SIGNOFF PASS pde: 30 passed`` (signoff-8, ``--record``, lock and goals
+       compared, both modes, every corner)
+   * - Release verdict
+     - ``SIGNOFF PASS pde: 31 passed; not applicable: frozen, rebuilt, levels``
+       (signoff-9, ``--release``, with 19 of 19 faults failing as intended and
+       the record compared)
    * - Own checks
-     - ``own checks PASS`` on the same database
+     - ``own checks PASS`` in the same build
+   * - Read-back of the hand-off set
+     - ``READBACK PASS: 57 passed, 0 failed`` in the same build
    * - Open sign-off items
      - none in ``signoff/pending``
    * - Die
@@ -49,59 +58,59 @@ still open (see Open items).
    * - Core clock
      - 120 MHz at the slow corner, 5% OCV, 250 ps setup uncertainty
      - WNS +0.183 ns, TNS 0, both modes
-     - signoff-7
+     - signoff-8
    * - Hold
      - met at both corners, 50 ps uncertainty
      - WNS +0.078 ns at the fast corner
-     - signoff-7
+     - signoff-8
    * - Lane cycles a window position
      - at most 77
      - 31
-     - signoff-7, bench workload
+     - signoff-8, bench workload
    * - Pixel stalls inside frames
      - 0
      - 0
-     - signoff-7, bench workload
+     - signoff-8, bench workload
    * - Outline
      - die at most 3.54 mm2, 1.3:1
      - 3.535 mm2, 1.300:1
-     - signoff-7, own checks
+     - signoff-8, own checks
    * - Utilization
      - 56% (cells and macros over the core)
      - 56.3%
-     - own checks
+     - signoff-8, own checks
    * - Flops behind clock gates
      - at least 90%
      - 99.3% (6,050 of 6,091)
-     - own checks
+     - signoff-8, own checks
    * - Static IR drop
      - within 3% of each rail
      - 0.054% (VSS), 0.059% (VDD)
-     - signoff-7
+     - signoff-8
    * - Idle power
      - at most 15% of full load
      - 5.0% (0.392 of 7.774 mW)
-     - own checks
+     - signoff-8, own checks
    * - Power at a quarter of the frame rate
      - at most 40% of full load
      - 34.7% (2.698 of 7.774 mW)
-     - own checks
+     - signoff-8, own checks
    * - Scan chains
      - 8, chain 0 on ``clk_pix``, chains 1 to 7 within 10%
      - 230 and 837 to 838 flops, shift simulation passes
-     - own checks
+     - signoff-8, own checks
    * - Routing layers
      - signals on Metal1 to Metal5, nothing on TopMetal2
      - signals on Metal2 to Metal5, nothing on TopVia2 or TopMetal2
-     - own checks
+     - signoff-8, own checks
    * - DRC and LVS
      - clean, no waiver
      - 0 DRC markers (kit deck), LVS clean
-     - signoff-7
+     - signoff-8
    * - Coverage
      - 90% of lines and branches
      - 100% and 100% (1,419 lines, 762 branches)
-     - signoff-7
+     - signoff-8
 
 The power figures in milliwatts and the clock arrivals that you need for your own
 tree are tabled in the integration guide.
@@ -144,8 +153,7 @@ Tools
 
 ``scripts/tool_versions.sh`` prints the version of every tool that the build
 needs, and fails when one is missing. Keep its output with the release record.
-The versions below were printed in the build environment, whose Yosys, Verilator
-and sign-off command match those in the logs of signoff-7.
+The versions below were printed in the clone of signoff-8 after its run.
 
 .. list-table::
    :header-rows: 1
@@ -178,14 +186,6 @@ their files. Two installations with the same digest hold the same files.
 Open items
 ----------
 
-* The clean-checkout ``make signoff`` of commit c0b3a19 was stopped in detailed
-  routing, after it had rebuilt the synthesized netlist and the placed and
-  clock-tree databases equal to those of signoff-7. The release record of a
-  clean checkout is therefore not kept yet.
-* ``signoff run --release`` has not run on the release database. The faults of
-  the own checks have run only on the signoff-5 database, with the release
-  flags taken off in a scratch copy of the configuration (19 of 19 failed as
-  intended).
 * The clock tree misses its budget at the slow corner: 3.99 ns of insertion
   delay against 3.60 ns and 0.52 ns of skew against 0.40 ns (see the
   specification, Clocking).
@@ -212,6 +212,17 @@ Known limitations
 * Power and IR drop were computed at the typical corner only. The slow and fast
   parasitics are the kit's nominal extraction scaled by 1.12 and 0.88.
 * DRC and LVS treat the kit's SRAMs as black boxes.
+* The kit's extra DRC rules were not run: the sign-off command leaves them out
+  at a release of over 10,000 cells, and says so in its DRC note.
+* Full-load power is 7.774 mW, 1.88 mW (32%) more than in the second pass
+  (signoff-5, 5.890 mW), because the tree above the cloned clock gates reaches
+  405 gates. The specification sets no limit on full-load power; the idle and
+  quarter-rate shares improved.
+* ``constraints/func.sdc`` and ``constraints/shift.sdc`` source the sign-off
+  command's SDC helper from the place where that command is installed, as its
+  help prescribes. The resolved SDCs of the hand-off set do not need it.
+* The ECO sees the nets that it adds without wires. The mend stage routes
+  again every net that extraction finds split.
 
 The integration guide lists every item that was not signed off or rests on an
 abstract or typical-only model.

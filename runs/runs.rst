@@ -495,6 +495,28 @@ yet.
      - 35,624 placed
      - 0.737
      - 56.3%
+   * - signoff-8 (clean checkout, lock compared)
+     - 09bd68b
+     - sign-off
+     - +0.183
+     - 0
+     - +0.078 (fast)
+     - 0
+     - 0 (kit deck)
+     - 35,624 placed
+     - 0.737
+     - 56.3%
+   * - signoff-9 (``--release`` on signoff-8's build)
+     - 09bd68b
+     - release
+     - +0.183
+     - 0
+     - +0.078 (fast)
+     - 0
+     - 0 (kit deck)
+     - 35,624 placed
+     - 0.737
+     - 56.3%
 
 Rows cts-7 and grt-3 have propagated clocks, after repair at both corners,
 with placement and global-route parasitics. The global-route stage was still
@@ -534,6 +556,14 @@ whole sign-off run with ``--record`` on final-2's database after the mend
 stage (commit c0b3a19), in the working checkout with the lock compared:
 ``SIGNOFF PASS pde: 30 passed``. Its timing equals final-2's.
 
+signoff-8 is ``make signoff`` from a clean clone of commit 09bd68b (the flow
+of c0b3a19 and records), with the lock compared: ``SIGNOFF PASS pde: 30
+passed``, in about 145 minutes on 8 threads. Its databases are byte for byte
+those of signoff-7, its GDS and SPEFs differ only in their date records, and
+``runs/signoff.csv`` came out unchanged. signoff-9 is ``signoff run
+--release`` on the same build. Both are recorded in ``runs/release_1_0.rst``.
+The layout picture ``runs/pde_final.png`` is now signoff-8's.
+
 The records below cover the runs that decided something.
 
 .. toctree::
@@ -550,3 +580,4 @@ The records below cover the runs that decided something.
    clean_signoff
    third_pass
    handoff
+   release_1_0

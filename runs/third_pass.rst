@@ -388,8 +388,11 @@ The own checks of the same run:
    own checks PASS
 
 The same six mutants as in signoff-5 survive (8, 10, 12, 29, 95 and 110).
-A clean-checkout ``make signoff`` of commit c0b3a19 rebuilt the synthesized
-netlist and the placed and clock-tree databases byte for byte equal to those
-above; its global-route database differed in bytes with the same slack, and
-it was stopped in detailed routing to leave the cores to the sign-off run, so
-no release record of a clean checkout exists yet.
+A first clean-checkout ``make signoff`` of commit c0b3a19 rebuilt the
+synthesized netlist and the placed and clock-tree databases byte for byte
+equal to those above and was stopped in detailed routing to leave the cores
+to the sign-off run. The clean-checkout ``make signoff`` of commit 09bd68b,
+which holds the same flow, then ran to the end (signoff-8, ``SIGNOFF PASS
+pde: 30 passed`` with the lock compared) and rebuilt every database byte for
+byte equal to this one; ``signoff run --release`` on its build passed
+(signoff-9). Both are in the release record.
