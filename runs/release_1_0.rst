@@ -6,8 +6,10 @@ inside the clone that started empty and nothing taken from an earlier build,
 at 8 threads. The clone sat beside the source of the locked limits, so the
 sign-off run compared the lock. This is signoff-8 in the table of runs. The
 sign-off command then ran again on the same build with ``--release``
-(signoff-9). Commit 09bd68b holds the flow of commit c0b3a19 and adds only
-records, so the release database is the one that signoff-7 judged.
+(signoff-9). Commit 09bd68b holds the flow of commit c0b3a19; it adds
+records, the renewed ``runs/signoff.csv`` and the read-back's premise for the
+core clock stop gate, so the release database is the one that signoff-7
+judged.
 
 Stage times
 -----------

@@ -557,7 +557,7 @@ stage (commit c0b3a19), in the working checkout with the lock compared:
 ``SIGNOFF PASS pde: 30 passed``. Its timing equals final-2's.
 
 signoff-8 is ``make signoff`` from a clean clone of commit 09bd68b (the flow
-of c0b3a19 and records), with the lock compared: ``SIGNOFF PASS pde: 30
+of c0b3a19, with records and a read-back fix), with the lock compared: ``SIGNOFF PASS pde: 30
 passed``, in about 145 minutes on 8 threads. Its databases are byte for byte
 those of signoff-7, its GDS and SPEFs differ only in their date records, and
 ``runs/signoff.csv`` came out unchanged. signoff-9 is ``signoff run
