@@ -58,7 +58,7 @@ cts_files = $(BUILD)/3_place.odb $(SDC_FILE) flow/common.tcl flow/cts.tcl
 cts_settings = CLOCK_GATE_CELL MACRO_HALO CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_ROOT_BUFFER CTS_BUFFERS \
     TRUNK_BUFFER CLOCK_PAD_BUFFER CLOCK_DELAY_CELLS CLOCK_BALANCE_TOLERANCE SRAM_CLOCK_LEAD SRAM_BRANCH_BUFFER \
     SRAM_BRANCH_SPACING SETUP_MARGIN HOLD_MARGIN CLOCK_SLEW_LIMIT CLOCK_MAX_FANOUT CLOCK_SPLIT_BUFFER CLOCK_GROUP_SIZE \
-    CLOCK_GROUP_SPAN CLOCK_LEAF_SPAN CLOCK_CLONE_SPAN CLOCK_ENABLE_BUFFER
+    CLOCK_GROUP_SPAN CLOCK_LEAF_SPAN CLOCK_CLONE_SPAN CLOCK_ENABLE_BUFFER CTS_TREE_BUFFER CLOCK_LEAF_BUFFERS CLOCK_REGISTER_SPAN
 
 grt_files = $(BUILD)/4_cts.odb $(SDC_FILE) flow/common.tcl flow/grt.tcl
 grt_settings = MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS GRT_CONGESTION_ITERATIONS SETUP_MARGIN HOLD_MARGIN \
@@ -188,7 +188,7 @@ $(BUILD)/%_slow.spef $(BUILD)/%_typ.spef $(BUILD)/%_fast.spef &: $(BUILD)/%.odb 
 MODES = func shift
 FINAL_SPEFS = $(foreach corner,$(CORNERS) typ,$(BUILD)/6_final_$(corner).spef)
 
-.PHONY: timing clocks cell-counts views signoff
+.PHONY: timing clocks clock-power cell-counts views signoff
 
 timing: $(BUILD)/6_final.odb $(FINAL_SPEFS) flow/timing_report.tcl
 	@for mode in $(MODES); do for corner in $(CORNERS); do \
@@ -204,6 +204,15 @@ clocks: $(BUILD)/6_final.odb $(FINAL_SPEFS) flow/clock_report.tcl
 	    CLOCK_CORNER=$$corner $(OPENROAD) flow/clock_report.tcl 2>&1 | grep -v "^\[" \
 	        | tee $(BUILD)/reports/clocks_$$corner.rpt || exit 1; \
 	done
+
+# Clock network power by part, from the workload's activity
+CLOCK_POWER_ODB ?= $(BUILD)/6_final.odb
+CLOCK_POWER_SPEF ?= $(BUILD)/6_final_typ.spef
+CLOCK_POWER_SAIF ?= $(OWN)/$(subst /,_,$(basename $(CLOCK_POWER_ODB)))/power/workload.window.saif
+clock-power:
+	@mkdir -p $(BUILD)/reports
+	POWER_ODB=$(CLOCK_POWER_ODB) POWER_SPEF=$(CLOCK_POWER_SPEF) POWER_SAIF=$(CLOCK_POWER_SAIF) \
+	    $(OPENROAD) scripts/clock_power.tcl 2>&1 | grep -v "^\\[" | tee $(BUILD)/reports/clock_power.rpt
 
 # Standard cells after each stage, by the step that added them
 STAGE_DATABASES = 3_place 4_cts 5_1_grt 5_2_route 5_3_eco 5_4_eco 5_5_slew 5_6_mend 6_final
@@ -251,13 +260,14 @@ FINAL_CHECKS = OWN_ODB=$(BUILD)/6_final.odb OWN_SPEF=$(BUILD)/6_final_typ.spef
 signoff: views timing clocks cell-counts
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks $(FINAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory clock-power || status=1; \
 	$(MAKE) --no-print-directory power-figures || status=1; \
 	signoff run signoff/pde.toml -j $(NUM_CORES) --record || status=1; \
 	echo "Sign-off report:      build/signoff/pde/report.json"; \
 	echo "Sign-off record:      runs/signoff.csv"; \
 	echo "Hand-off views:       $(VIEWS)"; \
 	echo "Timing reports:       $(BUILD)/reports/timing_*.rpt"; \
-	echo "Clock reports:        $(BUILD)/reports/clocks_*.rpt"; \
+	echo "Clock reports:        $(BUILD)/reports/clocks_*.rpt, $(BUILD)/reports/clock_power.rpt"; \
 	echo "Layout picture:       $(BUILD)/reports/6_final.png"; \
 	echo "Own checks:           build/own/logs"; \
 	exit $$status

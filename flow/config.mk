@@ -87,13 +87,16 @@ export CTS_CLUSTER_DIAMETER = 50
 # trunk; buf_8 holds the clock slew limit over 300 um.
 export CTS_BUF_DISTANCE = 300
 # Strong buffers cost power in every branch that runs at idle. buf_8
-# meets the clock slew limit at the tree's spacing.
+# meets the clock slew limit at the tree's spacing, and the tree builder's
+# leaves are downsized afterwards where the slew allows.
 export CTS_ROOT_BUFFER = sg13g2_buf_8
 export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
+export CTS_TREE_BUFFER = sg13g2_buf_8
+export CLOCK_LEAF_BUFFERS = sg13g2_buf_2 sg13g2_buf_4
 export TRUNK_BUFFER = sg13g2_buf_16
 export CLOCK_PAD_BUFFER = sg13g2_buf_4
 export CLOCK_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
-export CLOCK_BALANCE_TOLERANCE = 0.08
+export CLOCK_BALANCE_TOLERANCE = 0.04
 export SRAM_CLOCK_LEAD = 1.0
 export SRAM_BRANCH_BUFFER = sg13g2_buf_8
 export SRAM_BRANCH_SPACING = 600
@@ -109,8 +112,11 @@ export CLOCK_SPLIT_BUFFER = sg13g2_buf_4
 export CLOCK_GROUP_SIZE = 4
 export CLOCK_GROUP_SPAN = 60
 export CLOCK_LEAF_SPAN = 300
-# Clock gates are cloned for every region of their loads this wide (x + y)
+# Clock gates below the coarse gates are cloned for every region of their
+# loads this wide (x + y), and registers beside gates get a branch buffer
+# for every region this wide.
 export CLOCK_CLONE_SPAN = 400
+export CLOCK_REGISTER_SPAN = 400
 export CLOCK_ENABLE_BUFFER = sg13g2_buf_4
 
 # Global routing

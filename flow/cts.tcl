@@ -299,6 +299,7 @@ foreach inst [$block getInsts] {
 }
 set cloned 0
 set clones 0
+set whole_gates 0
 foreach entry [lsort -integer -decreasing -index 0 $gates] {
     set inst [lindex $entry 1]
     set output [[$inst findITerm GCLK] getNet]
@@ -309,6 +310,18 @@ foreach entry [lsort -integer -decreasing -index 0 $gates] {
         }
     }
     if {[llength $loads] == 0} {
+        continue
+    }
+
+    # Keep the coarse gates whole
+    # A unit's gate then carries the long runs across its unit below it, so
+    # they stop with the unit. Only the tree from the tap to the gates runs
+    # in every cycle.
+    if {[[$inst findITerm CLK] getNet] eq $tap} {
+        lassign [middle $loads] x y
+        $inst setLocation [dbu $x] [dbu $y]
+        $inst setPlacementStatus PLACED
+        incr whole_gates
         continue
     }
     set parts [regions $loads $::env(CLOCK_CLONE_SPAN)]
@@ -350,12 +363,15 @@ foreach entry [lsort -integer -decreasing -index 0 $gates] {
     }
 }
 detailed_placement
-puts "Cloned $cloned clock gates into $clones more, regions up to $::env(CLOCK_CLONE_SPAN) um"
+puts "Cloned $cloned clock gates into $clones more, regions up to $::env(CLOCK_CLONE_SPAN) um, $whole_gates coarse gates kept whole"
 
 # Split registers from gates
-# Where a net clocks both gates and registers, the registers move behind a
-# buffer of their own, so that every branch below a net starts at one pin
-# and can be delayed as a whole.
+# Where a net clocks both gates and registers, the registers move behind
+# buffers of their own, so that every branch below a net starts at one pin
+# and can be delayed as a whole. Below a gate there is one buffer for each
+# region of them no wider than CLOCK_REGISTER_SPAN, so that no branch runs
+# to the middle of a unit and back out. The ungated registers on the tap
+# keep a single branch, which switches in every cycle.
 set parents [list $port_net $tap [[$block findBTerm clk_pix] getNet]]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $gate_cell && $inst ne $root_gate} {
@@ -365,7 +381,7 @@ foreach inst [$block getInsts] {
 set branch_buffers {}
 set tree_nets {}
 foreach net $parents {
-    set gates 0
+    set gate_pins {}
     set registers {}
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
@@ -373,7 +389,7 @@ foreach net $parents {
         }
         set master [[$iterm getInst] getMaster]
         if {[$master getName] eq $gate_cell} {
-            incr gates
+            lappend gate_pins $iterm
         } elseif {[$master isSequential]} {
             lappend registers $iterm
         }
@@ -381,31 +397,26 @@ foreach net $parents {
     if {$net ne $port_net} {
         lappend tree_nets $net
     }
-    if {$gates == 0 || [llength $registers] == 0} {
+    if {[llength $gate_pins] == 0 || [llength $registers] == 0} {
         continue
     }
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $registers {
-        lassign [centre $iterm] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+    set parts [expr {$net in [list $port_net $tap] ? [list $registers] : [regions $registers $::env(CLOCK_REGISTER_SPAN)]}]
+    foreach part $parts {
+        set name clock_registers_[llength $branch_buffers]
+        lassign [middle $part] x y
+        if {$net eq $port_net} {
+            lassign [centre [$root_gate findITerm CLK]] x y
+        }
+        set branch [add_buffer $::env(CTS_ROOT_BUFFER) $name $net $x $y]
+        foreach iterm $part {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        lappend branch_buffers [$block findInst $name]
+        lappend tree_nets $branch
     }
-    set name clock_registers_[llength $branch_buffers]
-    set x [expr {$sum_x / [llength $registers]}]
-    set y [expr {$sum_y / [llength $registers]}]
-    if {$net eq $port_net} {
-        lassign [centre [$root_gate findITerm CLK]] x y
-    }
-    set branch [add_buffer $::env(CTS_ROOT_BUFFER) $name $net $x $y]
-    foreach iterm $registers {
-        $iterm disconnect
-        $iterm connect $branch
-    }
-    lappend branch_buffers [$block findInst $name]
-    lappend tree_nets $branch
 }
-puts "Moved the registers of [llength $branch_buffers] mixed nets behind their own buffer"
+puts "Moved the registers of mixed nets behind [llength $branch_buffers] buffers of their own"
 
 # Build the trees
 # Only the listed nets get a tree, so the trunk stays as it is. The tree
@@ -418,6 +429,7 @@ clock_tree_synthesis -clk_nets $tree_names -sink_clustering_enable \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+    -tree_buf $::env(CTS_TREE_BUFFER) -sink_clustering_buffer $::env(CTS_TREE_BUFFER) \
     -repair_clock_nets -dont_use_dummy_load
 
 # Legalize the tree
@@ -516,7 +528,8 @@ proc split_net {net} {
         if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
             lappend loads $iterm
             set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
-            incr registers [[[$iterm getInst] getMaster] isSequential]
+            set master [[$iterm getInst] getMaster]
+            incr registers [expr {[$master isSequential] && [$master getName] ne $::gate_cell}]
         }
     }
     set ends $loads
@@ -530,6 +543,20 @@ proc split_net {net} {
     set wide [expr {$registers > 0 && $span > $::env(CLOCK_LEAF_SPAN)}]
     if {[llength $loads] <= $::env(CLOCK_MAX_FANOUT) && $worst <= $::env(CLOCK_SLEW_LIMIT) && !$wide} {
         return 0
+    }
+
+    # Strengthen a driver of a few gates and buffers
+    # A buffer in front of each far load would add a level to every branch
+    # below it.
+    set driver [$net getFirstOutput]
+    if {[llength $loads] <= $::env(CLOCK_MAX_FANOUT) && $registers == 0 && $driver ne "NULL"} {
+        set stronger [dict create sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
+        set master [[[$driver getInst] getMaster] getName]
+        if {[dict exists $stronger $master]} {
+            [$driver getInst] swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+            incr ::upsized
+            return 0
+        }
     }
     set parts [groups $loads]
     if {[llength $parts] < 2 && !$wide} {
@@ -559,6 +586,7 @@ proc split_net {net} {
 # Their loads are grouped by place, and each group gets a buffer of its own.
 set split 0
 set added 0
+set upsized 0
 foreach root [list $port_net [[$block findBTerm clk_pix] getNet]] {
     foreach net [clock_nets $root] {
         if {$net eq $port_net} {
@@ -571,7 +599,61 @@ foreach root [list $port_net [[$block findBTerm clk_pix] getNet]] {
         }
     }
 }
-puts "Split $split clock nets with $added buffers"
+puts "Split $split clock nets with $added buffers, strengthened $upsized drivers"
+
+# Downsize the leaf buffers
+# A leaf drives at most eight registers over a few tens of microns. The
+# smallest buffer that keeps the edge within the slew limit is taken, since
+# the leaves are most of the tree's cells and switch whenever their gate is
+# open. Balancing below measures the result.
+set downsized 0
+estimate_parasitics -placement
+foreach root [list $port_net [[$block findBTerm clk_pix] getNet]] {
+    foreach net [clock_nets $root] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {[string match clock_trunk_* [$inst getName]] || [string match clock_sram_* [$inst getName]]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {![$master isSequential] || [$master getName] eq $gate_cell} {
+                set pins {}
+                break
+            }
+            lappend pins [sta_pin $iterm]
+        }
+        if {[llength $pins] == 0} {
+            continue
+        }
+        set original [$inst getMaster]
+        foreach cell $::env(CLOCK_LEAF_BUFFERS) {
+            set master [$db findMaster $cell]
+            if {[$master getWidth] >= [$original getWidth]} {
+                break
+            }
+            $inst swapMaster $master
+            set worst 0.0
+            foreach pin $pins {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+            if {$worst <= $::env(CLOCK_SLEW_LIMIT)} {
+                incr downsized
+                break
+            }
+            $inst swapMaster $original
+        }
+    }
+}
+estimate_parasitics -placement
+puts "Downsized $downsized leaf buffers"
 
 # Delay a branch
 # A buffer at the branch keeps the edge sharp, and delay cells go in front
@@ -722,7 +804,13 @@ foreach iterm $sram_pins {
 }
 
 set spine_y [expr {$comb_top + $::env(MACRO_HALO) + 5}]
-set tops [dict create $trunk_channel [lindex $trunk_nets 2]]
+
+# Take the branch off the trunk through buffers beside it
+# The long runs then load the trunk with one pin each, not with their wire,
+# and the registers' insertion delay drops with it.
+set spine_root [add_buffer $::env(SRAM_BRANCH_BUFFER) clock_sram_spine [lindex $trunk_nets 2] $trunk_x $comb_top]
+set luma_root ""
+set tops [dict create $trunk_channel $spine_root]
 set west [tcl::mathfunc::min $trunk_channel {*}$used]
 set east [tcl::mathfunc::max $trunk_channel {*}$used]
 foreach {first last step} [list [expr {$trunk_channel - 1}] $west -1 [expr {$trunk_channel + 1}] $east 1] {
@@ -745,7 +833,10 @@ foreach iterm $sram_pins {
         $iterm connect [dict get $channel_nets $channel]
     } else {
         set name clock_sram_[lindex [split [[$iterm getInst] getName] ./] 0]
-        $iterm connect [reach $tap [list $trunk_x $band_centre] [outside $iterm] $name]
+        if {$luma_root eq ""} {
+            set luma_root [add_buffer $::env(SRAM_BRANCH_BUFFER) clock_sram_luma $tap $trunk_x $band_centre]
+        }
+        $iterm connect [reach $luma_root [list $trunk_x $band_centre] [outside $iterm] $name]
     }
 }
 
