@@ -81,7 +81,7 @@ slew_settings = RCX_RULES RCX_CAPACITANCE_SCALE MIN_ROUTING_LAYER MAX_ROUTING_LA
 
 # Nets that the extraction finds split are routed again
 mend_files = $(BUILD)/5_5_slew.odb $(BUILD)/5_5_slew_open_nets.txt flow/common.tcl flow/mend.tcl
-mend_settings = MIN_ROUTING_LAYER MAX_ROUTING_LAYER DRT_END_ITERATION
+mend_settings = MIN_ROUTING_LAYER MAX_ROUTING_LAYER DRT_END_ITERATION DRT_ANTENNA_ITERATIONS ANTENNA_CELL ANTENNA_MARGIN
 
 finish_files = $(BUILD)/5_6_mend.odb flow/common.tcl flow/finish.tcl
 finish_settings = FILL_CELLS GDS_FILES GDS_EMPTY_CELLS
