@@ -163,12 +163,14 @@ that covers it.
        check on both, and signoff-5's slack (quiet to the stop flag and the
        flag to the gate met at the slow corner)
    * - R8
-     - Each clock gate is cloned for every 400 um region of its registers.
-       Cases worked: a unit enable that also drives logic (``u_channel``'s
-       active flag, 16 clones), an SRAM wrapper's enable that feeds the core
-       clock stop's flag, a gate clone's enable against a gate clock up to
-       1.7 ns ahead of the registers, scan shift with ``scan_en`` on every
-       clone, and the idle run with the core clock stopped.
+     - Each clock gate below the coarse gates is cloned for every 400 um
+       region of its registers; the 17 coarse gates below the core clock stop
+       are kept whole (release 1.1). Cases worked: a unit enable that also
+       drives logic (``u_channel``'s active flag, 16 clones in release 1.0),
+       an SRAM wrapper's enable that feeds the core clock stop's flag, a gate
+       clone's enable against a gate clock up to 1.7 ns ahead of the
+       registers, scan shift with ``scan_en`` on every clone, and the idle run
+       with the core clock stopped.
      - high: the first routed build missed setup by 0.192 ns on
        ``u_channel.flush_i[7]`` through the clones' enable tree
      - Every clone takes the same inputs as its gate, so each register sees
@@ -176,6 +178,7 @@ that covers it.
        the clones' enables through a buffer of its own, so the logic keeps
        the original net. The ECO's setup margin is 0.10 ns, since it sees the
        nets that it adds without wires.
-     - final-2's timing (+0.183 ns setup, +0.078 ns hold at the fast corner),
-       the own clock stop and gating checks, and every bench run on the final
-       netlist in the sign-off run
+     - final-2's timing (+0.183 ns setup, +0.078 ns hold at the fast corner)
+       and signoff-11's (+0.326 ns setup, +0.075 ns hold at the fast corner), the
+       own clock stop and gating checks, and every bench run on the final
+       netlist in the sign-off runs

@@ -100,7 +100,7 @@ Balance your trees to the block's clock pins with the insertion delays below.
 The budget reference is the clock's mean arrival that the port budgets count
 from. The port registers are the registers on the stream ports' paths.
 
-.. list-table:: Clock arrival at the block's registers (ns, final-2, ``make clocks`` with extracted parasitics)
+.. list-table:: Clock arrival at the block's registers (ns, signoff-11, ``make clocks`` with extracted parasitics)
    :header-rows: 1
 
    * - Clock
@@ -111,40 +111,40 @@ from. The port registers are the registers on the stream ports' paths.
      - Port registers, farthest from the late mean
    * - ``clk_core``
      - slow
-     - 3.471, 3.695, 3.991
-     - 3.343
-     - 3.519
-     - 67, 0.036
+     - 2.834, 3.120, 3.287
+     - 2.822
+     - 2.971
+     - 67, 0.048
    * - ``clk_core``
      - typical
-     - 2.175, 2.303, 2.526
-     - 2.084
-     - 2.194
-     - 67, 0.019
+     - 1.803, 1.945, 2.038
+     - 1.760
+     - 1.853
+     - 67, 0.014
    * - ``clk_core``
      - fast
-     - 1.455, 1.525, 1.697
-     - 1.379
-     - 1.452
-     - 67, 0.015
+     - 1.208, 1.281, 1.357
+     - 1.159
+     - 1.220
+     - 67, 0.014
    * - ``clk_pix``
      - slow
-     - 1.304, 1.326, 1.380
-     - 1.200
-     - 1.263
-     - 14, 0.054
+     - 1.354, 1.382, 1.427
+     - 1.250
+     - 1.316
+     - 14, 0.043
    * - ``clk_pix``
      - typical
-     - 0.821, 0.834, 0.859
-     - 0.754
-     - 0.794
-     - 14, 0.025
+     - 0.852, 0.867, 0.886
+     - 0.784
+     - 0.826
+     - 14, 0.018
    * - ``clk_pix``
      - fast
-     - 0.547, 0.556, 0.570
-     - 0.503
-     - 0.530
-     - 14, 0.014
+     - 0.568, 0.576, 0.587
+     - 0.521
+     - 0.549
+     - 14, 0.009
 
 Drive ``clk_core`` at 120 MHz and ``clk_pix`` at 24 MHz from unrelated sources.
 The SRAM clock pins are taken from the ``clk_core`` trunk about 1 ns ahead of the
@@ -199,7 +199,7 @@ reset synchronizers so that the reset pins reach every flop directly.
    * - Chain
      - Ports
      - Clock
-     - Flops (final-2)
+     - Flops (signoff-11)
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk_pix``
@@ -210,7 +210,7 @@ reset synchronizers so that the reset pins reach every flop directly.
      - 837 each, but 838 in chains 4 and 7
 
 The chains are cut by placement, so which of them holds 838 flops can change
-from one layout to the next. No chain inverts its data (final-2), so a bit
+from one layout to the next. No chain inverts its data (signoff-11), so a bit
 driven on ``scan_in`` appears unchanged on ``scan_out`` after as many shift cycles
 as the chain has flops. Against the shift clock's edge at the chain's registers,
 ``scan_in`` must change no earlier than that edge and settle within 10 ns of it,
@@ -246,7 +246,7 @@ crosses every 400 um.
 TopMetal2 over the block
 ------------------------
 
-The block draws nothing on TopVia2 or TopMetal2 (own check on the final-2
+The block draws nothing on TopVia2 or TopMetal2 (own check on the signoff-11
 GDS), so TopMetal2 over the block is yours, for your grid and, if you need
 them, your signals. Place TopVia2 only on the block's VDD and VSS straps. Your
 TopMetal2 must meet the kit's TM2.bR rule (5 um between lines where one is wider
@@ -289,11 +289,11 @@ Power
 
 The three power figures come from the netlist of the final database with the
 activity of the testbench's ``workload``, ``quarter`` and ``idle`` runs, at the
-typical corner with extracted typical parasitics (final-2, ``make own-checks``).
+typical corner with extracted typical parasitics (signoff-11, ``make own-checks``).
 The targets apply to the standard cells. The same figures, with their windows,
 are in ``pde_power.txt`` of the hand-off set.
 
-.. list-table:: Power (mW, typical corner, final-2)
+.. list-table:: Power (mW, typical corner, signoff-11)
    :header-rows: 1
 
    * - Run
@@ -302,27 +302,27 @@ are in ``pde_power.txt`` of the hand-off set.
      - Macros
      - Share of full load (target)
    * - Full load (``workload``, 640x96 frames at the 60 frames/s line timing)
-     - 7.774
-     - 5.291
+     - 5.280
+     - 2.828
      - 0.426
      - 100%
    * - Quarter frame rate (``quarter``)
-     - 2.698
-     - 1.789
+     - 1.944
+     - 1.044
      - 0.037
-     - 34.7% (at most 40%)
+     - 36.8% (at most 40%)
    * - Idle (``idle``)
-     - 0.392
-     - 0.276
+     - 0.382
+     - 0.266
      - 0.003
-     - 5.0% (at most 15%)
+     - 7.2% (at most 15%)
 
 Not signed off
 --------------
 
-The block passes the installed sign-off command: signoff-8, ``make signoff``
-from a clean checkout of the release commit, and signoff-9, the same build
-with ``--release``, both end in SIGNOFF PASS. The
+The block passes the installed sign-off command: signoff-11, ``make signoff``
+from a clean checkout of the release commit, ends in SIGNOFF PASS. The run
+with ``--release`` on that build has not been made yet. The
 following were not signed off, or rest on the kit's abstract views or on a
 typical-only model.
 

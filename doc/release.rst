@@ -1,7 +1,7 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 hands over ``pde``, the pedestrian detection engine of the truck
+Each release hands over ``pde``, the pedestrian detection engine of the truck
 camera chip, as one hard block on IHP SG13G2. It takes VGA luma at 60 frames/s on
 an AXI4-Stream, runs a soft cascade of 512 trees over every 32x64-pixel window
 at three octaves with six lockstep lanes, and sends detections as 64-bit records
@@ -9,8 +9,146 @@ on a second stream. The block is one flat level with eight SRAM macros, closed a
 120 MHz at the slow corner (1.08 V, 125 C) with 5% OCV, and at hold at the fast
 corner. How you connect it is described in the integration guide.
 
-Release run
+Release 1.1
 -----------
+
+Release 1.1 is commit cd72cf2. It keeps the RTL, the placement and the
+outline of release 1.0 and rebuilds the clock tree for power. At full load
+release 1.0 drew 7.774 mW in its standard cells, 5.291 mW of it in the clock
+network, against 5.890 mW in signoff-5, because every coarse clock gate was
+cloned by region and a tree that switched in every cycle reached the 122
+gates and clones across the band. In release 1.1 the 17 gates directly
+below the core clock stop are kept whole, so the long runs across each unit
+stop with its gate, and only the bank gates below them are cloned by region.
+Leaf buffers are downsized where their slew allows, a driver of a few gates is
+strengthened instead of split, the SRAM branch leaves the trunk through
+buffers of its own, and branches are balanced to 0.04 ns. The mend stage now
+also routes again, with a diode, a net that still breaks an antenna rule. The
+fourth pass record holds the reading of release 1.0, the ideas judged on the
+same placement and the routed result. The specification (Clocking) gives the
+clock power budget that the tree meets.
+
+``make signoff`` in a fresh clone of commit cd72cf2, with a build folder that
+started empty, rebuilt every stage at 8 threads, wrote the hand-off set, ran
+the own checks and then the installed sign-off command with ``--record`` and
+the lock compared (signoff-11). The run with ``--release`` on the same build has not been made yet. The
+release record in the run records holds the lines of the runs.
+
+.. list-table:: Release record
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Commit
+     - cd72cf2
+   * - Build
+     - signoff-11, ``make signoff`` from a clean checkout, 8 threads, about
+       166 minutes
+   * - Sign-off verdict
+     - ``SIGNOFF PASS pde: 30 passed; not applicable: frozen, rebuilt, levels, record`` (signoff-11, ``--record``, lock and goals compared)
+   * - Release verdict
+     - not run yet
+   * - Own checks
+     - ``own checks PASS`` in the same build
+   * - Read-back of the hand-off set
+     - ``READBACK PASS: 57 passed, 0 failed`` in the same build
+   * - Open sign-off items
+     - none in ``signoff/pending``
+   * - Die
+     - 2,143.68 x 1,648.98 um (3.535 mm2), as in release 1.0
+
+.. list-table:: Targets and results of both releases
+   :header-rows: 1
+
+   * - Target
+     - Specification or limit
+     - Release 1.0 (signoff-8)
+     - Release 1.1 (signoff-11)
+   * - Full-load standard-cell power
+     - at most 5.9 mW (the 5.890 mW of signoff-5)
+     - 7.774 mW, clock 5.291 mW (68%)
+     - 5.280 mW, clock 2.828 mW (54%)
+   * - Idle power
+     - at most 15% of full load
+     - 5.0% (0.392 mW, clock 0.276)
+     - 7.2% (0.382 mW, clock 0.266)
+   * - Power at a quarter of the frame rate
+     - at most 40% of full load
+     - 34.7% (2.698 mW, clock 1.789)
+     - 36.8% (1.944 mW, clock 1.044)
+   * - Sign-off power figure
+     - none
+     - ``power_mw=7.755``
+     - ``power_mw=5.3551``
+   * - Core clock
+     - 120 MHz at the slow corner, 5% OCV
+     - WNS +0.183 ns, TNS 0
+     - WNS +0.326 ns, TNS 0
+   * - Hold
+     - met at both corners, at least +0.05 ns at the fast corner
+     - +0.078 ns at the fast corner
+     - +0.075 ns at the fast corner
+   * - ``clk_core`` insertion delay, slow corner
+     - at most 3.60 ns
+     - 3.47 to 3.99 ns (missed)
+     - 2.83 to 3.29 ns
+   * - ``clk_core`` skew, slow corner
+     - at most 0.40 ns
+     - 0.52 ns (missed)
+     - 0.45 ns (missed)
+   * - Outline
+     - die at most 3.54 mm2, 1.3:1
+     - 3.535 mm2, 1.300:1
+     - 3.535 mm2, 1.300:1
+   * - Utilization
+     - within a point of 56%
+     - 56.3%
+     - 55.2%
+   * - Placed standard cells after placement, in the final database
+     - about 30,000
+     - 30,318, 35,624
+     - 30,318, 34,660
+   * - Flops behind clock gates
+     - at least 90%
+     - 99.3%
+     - 99.3%
+   * - Mutants
+     - 26 of 30, 14 of 20
+     - 26 of 30, 18 of 20
+     - 26 of 30, 18 of 20
+
+Every other target of release 1.0 (static IR drop, routing layers, scan
+chains, DRC and LVS, coverage, lane cycles and pixel stalls) is held by the
+checks of signoff-11 and its own checks; their figures are in the release
+record.
+
+Open items of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The ``clk_core`` skew at the slow corner is 0.453 ns against the
+  specification's 0.40 ns. The branches are balanced on an estimate that gives
+  clock wires Metal2's resistance, and once routed on the upper layers the long
+  branches to the SRAM wrappers in the comb arrive up to 0.29 ns early. The
+  fourth pass record shows the effect of other wire values on the global
+  routes; none was checked on a routed build.
+* Six mutants survive the testbench, as in release 1.0 (see its open items).
+* The specification does not divide the 3% static drop between the chip and
+  the block, as in release 1.0.
+
+Rebuilding release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 is commit 09bd68b. Clone the repository, check out that commit
+(``git checkout 09bd68b``) and run ``make signoff`` with an empty build
+folder. The build is the same as signoff-8, whose databases matched the
+working build byte for byte, and ``runs/signoff.csv`` of that commit holds its
+figures.
+
+Release 1.0
+-----------
+
+Release run
+~~~~~~~~~~~
 
 Release 1.0 is commit 09bd68b. ``make signoff`` in a fresh clone of that
 commit, with a build folder that started empty, rebuilt every stage from
@@ -115,6 +253,21 @@ records holds the lines of both runs.
 The power figures in milliwatts and the clock arrivals that you need for your own
 tree are tabled in the integration guide.
 
+Open items
+~~~~~~~~~~
+
+* The clock tree misses its budget at the slow corner: 3.99 ns of insertion
+  delay against 3.60 ns and 0.52 ns of skew against 0.40 ns (see the
+  specification, Clocking).
+* Six mutants survive the testbench, within the sign-off bars. Four of them
+  only keep the core clock stop open, which no port shows, and the project's
+  clock stop check catches each of them. The verification guide explains why
+  the other two cannot be seen at the ports.
+* The specification gives the chip 3% static drop on each rail and does not
+  divide it between the chip and the block. The integration guide asks for
+  0.1% for the block, while the block's own sign-off still checks against the
+  whole 3%.
+
 Hand-off set
 ------------
 
@@ -153,7 +306,8 @@ Tools
 
 ``scripts/tool_versions.sh`` prints the version of every tool that the build
 needs, and fails when one is missing. Keep its output with the release record.
-The versions below were printed in the clone of signoff-8 after its run.
+The versions below were printed in the clone of signoff-8 after its run, and
+again in the clone of signoff-11, with the same result.
 
 .. list-table::
    :header-rows: 1
@@ -183,21 +337,6 @@ The versions below were printed in the clone of signoff-8 after its run.
 The flow scripts and the PDK carry no version, so they are named by a digest of
 their files. Two installations with the same digest hold the same files.
 
-Open items
-----------
-
-* The clock tree misses its budget at the slow corner: 3.99 ns of insertion
-  delay against 3.60 ns and 0.52 ns of skew against 0.40 ns (see the
-  specification, Clocking).
-* Six mutants survive the testbench, within the sign-off bars. Four of them
-  only keep the core clock stop open, which no port shows, and the project's
-  clock stop check catches each of them. The verification guide explains why
-  the other two cannot be seen at the ports.
-* The specification gives the chip 3% static drop on each rail and does not
-  divide it between the chip and the block. The integration guide asks for
-  0.1% for the block, while the block's own sign-off still checks against the
-  whole 3%.
-
 Known limitations
 -----------------
 
@@ -214,10 +353,9 @@ Known limitations
 * DRC and LVS treat the kit's SRAMs as black boxes.
 * The kit's extra DRC rules were not run: the sign-off command leaves them out
   at a release of over 10,000 cells, and says so in its DRC note.
-* Full-load power is 7.774 mW, 1.88 mW (32%) more than in the second pass
-  (signoff-5, 5.890 mW), because the tree above the cloned clock gates reaches
-  405 gates. The specification sets no limit on full-load power; the idle and
-  quarter-rate shares improved.
+* Release 1.1 balances the clock tree on placement estimates only. Nothing
+  balances it again on the routed tree, which is why its skew misses the
+  budget.
 * ``constraints/func.sdc`` and ``constraints/shift.sdc`` source the sign-off
   command's SDC helper from the place where that command is installed, as its
   help prescribes. The resolved SDCs of the hand-off set do not need it.

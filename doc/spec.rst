@@ -546,12 +546,20 @@ makes the FIFO report work and opens the gate one cycle later. The stop
 therefore adds at most one core cycle to the latency of the first beat after
 an idle period, and changes no result.
 
-Every clock gate is cloned once for each region of its registers that spans
-at most 400 um (width plus height), and each clone is placed in the middle of
-its region. The long distances are therefore covered by the tree above the
-gates, which the core clock stop alone switches off, and every gated tree is
-local. The gates' enables fan out to the clones and are timed by the clock
-gating checks.
+The 17 coarse gates directly below the core clock stop (one for each unit, the
+lane array and each SRAM wrapper, and two that synthesis added there) are kept
+whole, and each is placed in the middle of its registers. The long runs across
+a unit therefore hang below the unit's gate and stop with it, and only the
+short tree from the tap to these gates switches in every cycle. The gates
+below them (lanes and the banks that synthesis adds) are cloned once for each
+region of their registers that spans at most 400 um (width plus height), and
+each clone is placed in the middle of its region, so that every bank's tree is
+local. The clones' enables fan out from a buffer of their own and are timed by
+the clock gating checks. Registers that share a net with gates hang behind a
+buffer for each 400 um region of them, except the 30 without a gate on the
+tap, which keep one. Leaf buffers are the smallest of
+``sg13g2_buf_2`` and ``sg13g2_buf_4`` that keeps the edge within the slew
+limit.
 
 Branches of the register tree are balanced with delay cells. Below a clock
 gate the delay cells follow the gate, so they stop with it. The macros' clock
@@ -579,20 +587,23 @@ the deepest ``clk_core`` branch follow from the floorplan:
      - 0.35
      - One clock gate at the pin, with nothing ahead of it
    * - Trunk up ch2
-     - 0.85
+     - 0.75
      - About 1.1 mm from the ``clk_core`` pin on the south edge to the band's
-       centre, four ``sg13g2_buf_16``
-   * - Tree above the clock gates
-     - 1.10
-     - Up to 1.4 mm from the tap to the far end of ch4, ``sg13g2_buf_8`` every
+       centre, four ``sg13g2_buf_16``, the SRAM branch taken off through
+       buffers of its own
+   * - Tap to the coarse gates
+     - 0.55
+     - Up to 1 mm from the tap to a unit's middle, ``sg13g2_buf_8`` every
        300 um
-   * - Clock gates and the trees below them
-     - 1.00
-     - Up to three gates in series (unit, lane and register bank), each with its
-       root buffer, and regions of at most 400 um below each
+   * - Coarse gate and the tree across its unit
+     - 0.85
+     - Up to 1.4 mm from a unit's middle to the far end of ch4
+   * - Lane and bank gates and their local trees
+     - 0.60
+     - Up to two gates in series, each with a tree over at most 400 um
    * - Balancing
-     - 0.30
-     - The spread of gate depths between sibling branches
+     - 0.50
+     - The spread of gate depths between sibling branches, in steps of 0.04 ns
    * - Insertion delay, latest register
      - 3.60
      -
@@ -615,18 +626,69 @@ These limits come from four constraints:
   the registers' mean must be at least 2.1 ns, which the trunk and the tree
   exceed anyway.
 * Idle power. The core clock stop sits above every tree buffer, so the depth
-  of the tree costs no idle power. At full load every buffer above the gates
-  switches each cycle, and the region size trades that against the depth of
-  the trees below the gates. With regions of 400 um the clock draws 5.29 mW
-  of the 7.77 mW at full load, against 3.45 of 5.89 mW with one gate for each
-  enable.
+  of the tree costs no idle power. At full load the part above the coarse
+  gates switches in 86% of the cycles, and the budget below keeps it short.
 
-The routed tree of the release misses the insertion delay by 0.39 ns and the
-skew by 0.12 ns (3.99 ns and 0.52 ns at the slow corner), because the tree
-above the gates runs around the comb where the placement estimate assumed
-straight wires. The timing closes with that tree (setup +0.183 ns, hold
-+0.078 ns at the fast corner), so the budget stands as the aim of the next
-tree and the miss is listed in the release notes.
+The routed tree of release 1.1 (signoff-11) meets the insertion delay
+(2.83 to 3.29 ns at the slow corner) and misses the skew by 0.05 ns
+(0.45 ns). Its branches were balanced on an estimate that gives clock wires
+Metal2's resistance, and the long branches to the SRAM wrappers in the comb
+came out up to 0.29 ns early once routed on the upper layers. The timing
+closes with that tree (setup +0.326 ns, hold +0.075 ns at the fast corner),
+so the skew budget stands as the aim of the next tree and the miss is listed
+in the release notes.
+
+Clock power budget
+~~~~~~~~~~~~~~~~~~
+
+Standard-cell power at full load must stay at or below the 5.9 mW that the
+block drew with one gate for each enable (signoff-5). Registers and logic take
+about 2.5 mW of it (1.75 and 0.73 mW in every build since), which leaves
+3.4 mW for the clock network at the typical corner with the ``workload``
+run's activity. Each part costs its switched capacitance and its cells'
+internal energy at the rate at which its clock runs. At full load the core
+clock stop is open in 86% of the cycles, and a register's clock runs in 4% of
+them on average, so wire and cells above the coarse gates cost about twenty
+times as much as the same wire and cells below them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget (mW)
+     - Set by
+   * - Port, core clock stop and the registers ahead of it
+     - 0.25
+     - A few registers and one gate at the pin, in every cycle
+   * - Trunk and the SRAM branch
+     - 0.35
+     - 1.1 mm of trunk and about 3 mm of branch to the eight macros, in 86% of
+       the cycles
+   * - Tap to the coarse gates and the ungated registers
+     - 0.50
+     - 17 gates at their units' middles and one branch to the 30 registers
+       without a gate, in 86% of the cycles
+   * - Clock gates and their clones
+     - 0.30
+     - Each gate's latch runs in every cycle that its parent passes
+   * - Trees below the gates and their balancing
+     - 2.00
+     - At least 733 leaves for 5,861 registers at a fanout of 8, each
+       register's pin 3 fF, the trees across the units, at 4% to 5% of the
+       cycles
+   * - Clock network
+     - 3.40
+     -
+
+On the release 1.0 database (signoff-8) the clock network drew 5.25 mW in this
+split: 2.36 mW above the gates (1.67 mW of it in the tree from the tap to 122
+gates and clones spread over the band), 0.53 mW in gates and clones, and
+2.37 mW below the gates. The part above the gates was more than twice its
+budget, because every coarse gate was cloned by region and the tree above them
+ran in every cycle to each clone. Release 1.1 (signoff-11) draws 2.80 mW,
+and every part is within its budget: 0.24, 0.32, 0.49, 0.27 and 1.49 mW in
+the order of the table. ``make clock-power`` prints this split for the final
+database.
 
 The port budgets count from the registers' mean arrival, so the insertion
 delay does not shorten them. Only the port registers' distance from that mean

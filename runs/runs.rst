@@ -517,6 +517,193 @@ yet.
      - 35,624 placed
      - 0.737
      - 56.3%
+   * - cts-19 (release 1.0 tree, power read)
+     - b67fdae (tree of 09bd68b)
+     - clock tree
+     - +0.16
+     - 0
+     - +0.03 (fast)
+     - not run
+     - not run
+     - not read
+     - 0.724
+     - 55.9%
+   * - cts-20 (tree builder's small buffers)
+     - e11ba74 (before)
+     - clock tree
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - not read
+     - not read
+   * - cts-21 (coarse gates kept whole)
+     - e11ba74 (before)
+     - clock tree
+     - +0.84
+     - 0
+     - +0.05 (fast)
+     - not run
+     - not run
+     - not read
+     - 0.716
+     - 55.7%
+   * - cts-22 (registers by region)
+     - e11ba74 (before)
+     - clock tree
+     - +0.87
+     - 0
+     - +0.05 (fast)
+     - not run
+     - not run
+     - not read
+     - 0.717
+     - 55.7%
+   * - cts-23 (bank clones by 600 um)
+     - e11ba74 (before)
+     - clock tree
+     - +0.85
+     - 0
+     - +0.03 (fast)
+     - not run
+     - not run
+     - not read
+     - 0.710
+     - 55.5%
+   * - cts-24 (gates not split as registers)
+     - e11ba74 (before)
+     - clock tree
+     - +0.79
+     - 0
+     - +0.04 (fast)
+     - not run
+     - not run
+     - not read
+     - 0.716
+     - 55.7%
+   * - cts-25 (drivers strengthened)
+     - e11ba74 (before)
+     - clock tree
+     - +0.88
+     - 0
+     - +0.04 (fast)
+     - not run
+     - not run
+     - not read
+     - 0.714
+     - 55.6%
+   * - cts-26 (SRAM branch off the trunk)
+     - e11ba74 (before)
+     - clock tree
+     - +0.87
+     - 0
+     - +0.04 (fast)
+     - not run
+     - not run
+     - not read
+     - 0.712
+     - 55.6%
+   * - cts-27 (leaves downsized)
+     - e11ba74
+     - clock tree
+     - +0.78
+     - 0
+     - +0.04 (fast)
+     - not run
+     - not run
+     - not read
+     - 0.692
+     - 55.0%
+   * - grt-11 (cts-22)
+     - e11ba74 (before)
+     - global route
+     - +0.16
+     - 0
+     - +0.01 (fast)
+     - 0
+     - not run
+     - not read
+     - 0.724
+     - 55.9%
+   * - grt-12 (cts-26)
+     - e11ba74 (before)
+     - global route
+     - +0.18
+     - 0
+     - +0.02 (fast)
+     - 0
+     - not run
+     - not read
+     - 0.718
+     - 55.7%
+   * - grt-15 (clock wires as Metal3)
+     - cd72cf2 (before)
+     - global route
+     - +0.11
+     - 0
+     - -0.04 (fast)
+     - 0
+     - not run
+     - not read
+     - 0.697
+     - 55.1%
+   * - grt-16 (clock wires as Metal4)
+     - cd72cf2 (before)
+     - global route
+     - +0.06
+     - 0
+     - +0.00 (fast)
+     - 0
+     - not run
+     - not read
+     - 0.696
+     - 55.1%
+   * - grt-13 (signoff-10's stage)
+     - e11ba74
+     - global route
+     - +0.05
+     - 0
+     - +0.05 (fast)
+     - 0
+     - not run
+     - 34,330
+     - 0.697
+     - 55.1%
+   * - grt-14 (leaves padded on the routes)
+     - e11ba74 (after)
+     - global route
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - not read
+   * - signoff-10 (clean checkout, lock compared)
+     - e11ba74
+     - sign-off
+     - +0.327
+     - 0
+     - +0.076 (fast)
+     - 0
+     - 0 (kit deck); antenna check failed on one net
+     - 34,659 placed
+     - 0.701
+     - 55.2%
+   * - signoff-11 (clean checkout, lock compared)
+     - cd72cf2
+     - sign-off
+     - +0.326
+     - 0
+     - +0.075 (fast)
+     - 0
+     - 0 (kit deck)
+     - 34,660 placed
+     - 0.701
+     - 55.2%
 
 Rows cts-7 and grt-3 have propagated clocks, after repair at both corners,
 with placement and global-route parasitics. The global-route stage was still
@@ -564,6 +751,15 @@ those of signoff-7, its GDS and SPEFs differ only in their date records, and
 --release`` on the same build. Both are recorded in ``runs/release_1_0.rst``.
 The layout picture ``runs/pde_final.png`` is now signoff-8's.
 
+The fourth pass starts from release 1.0's placement. cts-19 to cts-27 are
+clock tree stages on that placed database, and grt-11 to grt-16 global route
+stages after some of them (see the fourth pass record). signoff-10 is ``make
+signoff`` from a clean clone of commit e11ba74, whose antenna check failed on
+one net. signoff-11 is ``make signoff`` from a clean clone of commit cd72cf2,
+which routes such a net again in the mend stage, recorded in
+``runs/release_1_1.rst`` with the release run on its build. The layout picture ``runs/pde_final.png`` is now
+signoff-11's.
+
 The records below cover the runs that decided something.
 
 .. toctree::
@@ -581,3 +777,5 @@ The records below cover the runs that decided something.
    third_pass
    handoff
    release_1_0
+   fourth_pass
+   release_1_1
