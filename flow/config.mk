@@ -148,6 +148,13 @@ export ECO_HOLD_MARGIN = 0.08
 export ECO_SLEW_BUFFER = sg13g2_buf_8
 export ECO_MACRO_SLEW = 0.50
 export ECO_CROSSING = 150
+# Clock skew at the slow corner on the extracted routes: a branch whose
+# registers all arrive more than ECO_SKEW_TARGET before the clock's latest
+# register is delayed, by no more than keeps its latest register
+# ECO_SKEW_CEILING ahead of that register. The target leaves 0.06 ns of the
+# specification's 0.40 ns skew budget (Clocking) to the stages after the ECO.
+export ECO_SKEW_TARGET = 0.34
+export ECO_SKEW_CEILING = 0.02
 
 # Fill and GDS
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

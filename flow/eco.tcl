@@ -15,6 +15,10 @@ set block [ord::get_db_block]
 set reports [file join $::env(STAGE_DIR) reports]
 set_dont_use $::env(DONT_USE_CELLS)
 
+proc sta_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
 proc report_slack {title} {
     puts $title
     foreach corner $::env(CORNERS) {
@@ -128,6 +132,217 @@ dict for {name net} $slow_nets {
         -buffer_name slew_buffer -net_name slew_buffer_net
     puts [format "Buffered %s at %.0f %.0f" $name {*}$location]
 }
+
+# Delay the early branches of each clock
+# The clock stage balances its branches on the platform's clock wire
+# estimate, which is close to Metal2's resistance, while the router takes the
+# long clock runs on Metal3 to Metal5. On the extracted routes a branch that
+# runs far from its driver comes out early, and the clock's skew at the slow
+# corner can pass its budget. Each register that arrives more than
+# ECO_SKEW_TARGET before the latest register of its clock is found, with the
+# highest branch above it whose registers all arrive that early and which
+# holds no SRAM clock pin. Delay cells go in front of that branch, or after
+# it where it is a clock gate with one load, so that they stop with the gate,
+# until its earliest register meets the target. No cell may take the
+# branch's latest register past ECO_SKEW_CEILING before the clock's latest.
+proc clock_input {inst} {
+    foreach name {CLK A} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc clock_parent {inst} {
+    set input [clock_input $inst]
+    if {$input eq ""} {
+        return ""
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    return [$driver getInst]
+}
+
+set skew_cells 0
+set skew_delay_estimate {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.36 sg13g2_dlygate4sd1_1 0.27
+    sg13g2_buf_1 0.10 sg13g2_buf_2 0.10 sg13g2_buf_4 0.12}
+set gate_cell $::env(CLOCK_GATE_CELL)
+foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    # Register and SRAM clock pins of this clock, with their late arrivals
+    set registers {}
+    set macros {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {!([$master isSequential] || [$master isBlock]) || [$master getName] eq $gate_cell} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            if {[lsearch -exact [lmap c [get_property $pin clocks] {get_name $c}] $clock_name] < 0} {
+                continue
+            }
+            if {[$master isBlock]} {
+                lappend macros $iterm
+            } else {
+                lappend registers [list $iterm $pin]
+            }
+        }
+    }
+    if {[llength $registers] < 2} {
+        continue
+    }
+    set arrivals [lmap row $registers {get_property [lindex $row 1] arrival_max_rise}]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set floor [expr {$latest - $::env(ECO_SKEW_TARGET)}]
+    set ceiling [expr {$latest - $::env(ECO_SKEW_CEILING)}]
+    puts [format "Clock %s: %d registers from %.3f to %.3f ns at the slow corner, skew %.3f ns" \
+        $clock_name [llength $registers] $earliest $latest [expr {$latest - $earliest}]]
+    if {$earliest >= $floor} {
+        continue
+    }
+
+    # The earliest and latest register below each tree cell, and whether an
+    # SRAM clock pin hangs below it
+    set lowest [dict create]
+    set highest [dict create]
+    set holds_macro [dict create]
+    foreach row $registers arrival $arrivals {
+        set inst [[[lindex $row 0] getNet] getFirstOutput]
+        set inst [expr {$inst eq "NULL" ? "" : [$inst getInst]}]
+        for {set depth 0} {$inst ne "" && $depth < 64} {incr depth} {
+            set name [$inst getName]
+            if {![dict exists $lowest $name] || $arrival < [dict get $lowest $name]} {
+                dict set lowest $name $arrival
+            }
+            if {![dict exists $highest $name] || $arrival > [dict get $highest $name]} {
+                dict set highest $name $arrival
+            }
+            set inst [clock_parent $inst]
+        }
+    }
+    foreach iterm $macros {
+        set inst [[$iterm getNet] getFirstOutput]
+        set inst [expr {$inst eq "NULL" ? "" : [$inst getInst]}]
+        for {set depth 0} {$inst ne "" && $depth < 64} {incr depth} {
+            dict set holds_macro [$inst getName] 1
+            set inst [clock_parent $inst]
+        }
+    }
+
+    # The highest early branch above each early register
+    set branches [dict create]
+    foreach row $registers arrival $arrivals {
+        if {$arrival >= $floor} {
+            continue
+        }
+        set inst [[[lindex $row 0] getNet] getFirstOutput]
+        set inst [expr {$inst eq "NULL" ? "" : [$inst getInst]}]
+        set chosen ""
+        while {$inst ne ""} {
+            set name [$inst getName]
+            if {[dict exists $holds_macro $name] || [dict get $highest $name] >= $floor} {
+                break
+            }
+            set chosen $inst
+            set inst [clock_parent $inst]
+        }
+        if {$chosen ne ""} {
+            dict set branches [$chosen getName] $chosen
+        } else {
+            puts "Warning: no early branch above [get_full_name [lindex $row 1]]"
+        }
+    }
+
+    # Delay each branch
+    dict for {name inst} $branches {
+        set head ""
+        if {[[$inst getMaster] getName] eq $gate_cell} {
+            set output [$inst findITerm GCLK]
+            set loads {}
+            foreach iterm [[$output getNet] getITerms] {
+                if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+                    lappend loads $iterm
+                }
+            }
+            if {[llength $loads] == 1 && ![[[[lindex $loads 0] getInst] getMaster] isSequential]} {
+                set head [lindex $loads 0]
+            }
+        }
+        if {$head eq ""} {
+            set head [clock_input $inst]
+        }
+        lassign [$inst getLocation] x y
+        set location [list [microns $x] [microns $y]]
+        set members {}
+        foreach row $registers {
+            set driver [[[lindex $row 0] getNet] getFirstOutput]
+            set up [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+            while {$up ne ""} {
+                if {[$up getName] eq $name} {
+                    lappend members [lindex $row 1]
+                    break
+                }
+                set up [clock_parent $up]
+            }
+        }
+        set before_low [dict get $lowest $name]
+        set before_high [dict get $highest $name]
+        set head_pin [sta_pin $head]
+        for {set round 0} {$round < 4} {incr round} {
+            set low [tcl::mathfunc::min {*}[lmap pin $members {get_property $pin arrival_max_rise}]]
+            set high [tcl::mathfunc::max {*}[lmap pin $members {get_property $pin arrival_max_rise}]]
+            set gap [expr {$floor - $low}]
+            set room [expr {$ceiling - $high}]
+            if {$gap <= 0} {
+                break
+            }
+            # The smallest delay that closes the gap, else the largest that fits
+            set choice ""
+            foreach cell [lreverse $::env(CLOCK_DELAY_CELLS)] {
+                set estimate [dict get $skew_delay_estimate $cell]
+                if {$estimate >= $gap && $estimate <= $room} {
+                    set choice $cell
+                    break
+                }
+            }
+            if {$choice eq ""} {
+                foreach cell $::env(CLOCK_DELAY_CELLS) {
+                    if {[dict get $skew_delay_estimate $cell] <= $room} {
+                        set choice $cell
+                        break
+                    }
+                }
+            }
+            if {$choice eq ""} {
+                puts "Warning: no delay cell fits branch $name ([format %.3f $room] ns of room)"
+                break
+            }
+            set added [insert_buffer -buffer_cell $choice -load_pins [list $head_pin] -location $location \
+                -buffer_name clock_skew_delay -net_name clock_skew_net]
+            incr skew_cells
+            set now [tcl::mathfunc::min {*}[lmap pin $members {get_property $pin arrival_max_rise}]]
+            dict set skew_delay_estimate $choice [expr {$now - $low}]
+            set head_pin [get_pins [get_full_name $added]/A]
+        }
+        set after [lmap pin $members {get_property $pin arrival_max_rise}]
+        puts [format "Delayed branch %s (%d registers) from %.3f to %.3f ns to %.3f to %.3f ns" $name \
+            [llength $members] $before_low $before_high [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
+    }
+    set arrivals [lmap row $registers {get_property [lindex $row 1] arrival_max_rise}]
+    puts [format "Clock %s after the delays: %.3f to %.3f ns, skew %.3f ns" $clock_name \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+        [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+}
+puts "Clock skew delay cells: $skew_cells"
 
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
