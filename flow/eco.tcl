@@ -145,6 +145,8 @@ dict for {name net} $slow_nets {
 # it where it is a clock gate with one load, so that they stop with the gate,
 # until its earliest register meets the target. No cell may take the
 # branch's latest register past ECO_SKEW_CEILING before the clock's latest.
+# The cells are named clock_delay_skew, so that the cell counts and the clock
+# power split count them with the balancing cells.
 proc clock_input {inst} {
     foreach name {CLK A} {
         set iterm [$inst findITerm $name]
@@ -327,7 +329,7 @@ foreach clock [all_clocks] {
                 break
             }
             set added [insert_buffer -buffer_cell $choice -load_pins [list $head_pin] -location $location \
-                -buffer_name clock_skew_delay -net_name clock_skew_net]
+                -buffer_name clock_delay_skew -net_name clock_delay_skew_net]
             incr skew_cells
             set now [tcl::mathfunc::min {*}[lmap pin $members {get_property $pin arrival_max_rise}]]
             dict set skew_delay_estimate $choice [expr {$now - $low}]
