@@ -179,6 +179,6 @@ that covers it.
        the original net. The ECO's setup margin is 0.10 ns, since it sees the
        nets that it adds without wires.
      - final-2's timing (+0.183 ns setup, +0.078 ns hold at the fast corner)
-       and signoff-11's (+0.326 ns setup, +0.075 ns hold at the fast corner), the
+       and signoff-14's (+0.312 ns setup, +0.078 ns hold at the fast corner), the
        own clock stop and gating checks, and every bench run on the final
        netlist in the sign-off runs

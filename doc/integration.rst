@@ -100,7 +100,7 @@ Balance your trees to the block's clock pins with the insertion delays below.
 The budget reference is the clock's mean arrival that the port budgets count
 from. The port registers are the registers on the stream ports' paths.
 
-.. list-table:: Clock arrival at the block's registers (ns, signoff-11, ``make clocks`` with extracted parasitics)
+.. list-table:: Clock arrival at the block's registers (ns, signoff-14, ``make clocks`` with extracted parasitics)
    :header-rows: 1
 
    * - Clock
@@ -111,34 +111,34 @@ from. The port registers are the registers on the stream ports' paths.
      - Port registers, farthest from the late mean
    * - ``clk_core``
      - slow
-     - 2.834, 3.120, 3.287
-     - 2.822
-     - 2.971
-     - 67, 0.048
+     - 2.954, 3.121, 3.283
+     - 2.824
+     - 2.973
+     - 67, 0.051
    * - ``clk_core``
      - typical
-     - 1.803, 1.945, 2.038
+     - 1.845, 1.946, 2.044
      - 1.760
      - 1.853
-     - 67, 0.014
+     - 67, 0.016
    * - ``clk_core``
      - fast
-     - 1.208, 1.281, 1.357
+     - 1.215, 1.281, 1.366
      - 1.159
      - 1.220
-     - 67, 0.014
+     - 67, 0.013
    * - ``clk_pix``
      - slow
-     - 1.354, 1.382, 1.427
-     - 1.250
-     - 1.316
-     - 14, 0.043
+     - 1.356, 1.383, 1.427
+     - 1.251
+     - 1.317
+     - 14, 0.042
    * - ``clk_pix``
      - typical
-     - 0.852, 0.867, 0.886
-     - 0.784
+     - 0.853, 0.867, 0.886
+     - 0.785
      - 0.826
-     - 14, 0.018
+     - 14, 0.017
    * - ``clk_pix``
      - fast
      - 0.568, 0.576, 0.587
@@ -199,7 +199,7 @@ reset synchronizers so that the reset pins reach every flop directly.
    * - Chain
      - Ports
      - Clock
-     - Flops (signoff-11)
+     - Flops (signoff-14)
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk_pix``
@@ -210,7 +210,7 @@ reset synchronizers so that the reset pins reach every flop directly.
      - 837 each, but 838 in chains 4 and 7
 
 The chains are cut by placement, so which of them holds 838 flops can change
-from one layout to the next. No chain inverts its data (signoff-11), so a bit
+from one layout to the next. No chain inverts its data (signoff-14), so a bit
 driven on ``scan_in`` appears unchanged on ``scan_out`` after as many shift cycles
 as the chain has flops. Against the shift clock's edge at the chain's registers,
 ``scan_in`` must change no earlier than that edge and settle within 10 ns of it,
@@ -246,7 +246,7 @@ crosses every 400 um.
 TopMetal2 over the block
 ------------------------
 
-The block draws nothing on TopVia2 or TopMetal2 (own check on the signoff-11
+The block draws nothing on TopVia2 or TopMetal2 (own check on the signoff-14
 GDS), so TopMetal2 over the block is yours, for your grid and, if you need
 them, your signals. Place TopVia2 only on the block's VDD and VSS straps. Your
 TopMetal2 must meet the kit's TM2.bR rule (5 um between lines where one is wider
@@ -289,11 +289,11 @@ Power
 
 The three power figures come from the netlist of the final database with the
 activity of the testbench's ``workload``, ``quarter`` and ``idle`` runs, at the
-typical corner with extracted typical parasitics (signoff-11, ``make own-checks``).
+typical corner with extracted typical parasitics (signoff-14, ``make own-checks``).
 The targets apply to the standard cells. The same figures, with their windows,
 are in ``pde_power.txt`` of the hand-off set.
 
-.. list-table:: Power (mW, typical corner, signoff-11)
+.. list-table:: Power (mW, typical corner, signoff-14)
    :header-rows: 1
 
    * - Run
@@ -307,8 +307,8 @@ are in ``pde_power.txt`` of the hand-off set.
      - 0.426
      - 100%
    * - Quarter frame rate (``quarter``)
-     - 1.944
-     - 1.044
+     - 1.945
+     - 1.045
      - 0.037
      - 36.8% (at most 40%)
    * - Idle (``idle``)
@@ -320,9 +320,9 @@ are in ``pde_power.txt`` of the hand-off set.
 Not signed off
 --------------
 
-The block passes the installed sign-off command: signoff-11, ``make signoff``
-from a clean checkout of the release commit, ends in SIGNOFF PASS. The run
-with ``--release`` on that build has not been made yet. The
+The block passes the installed sign-off command: signoff-14, ``make signoff``
+from a clean checkout of the release commit, and signoff-15, the same build
+with ``--release``, both end in SIGNOFF PASS. The
 following were not signed off, or rest on the kit's abstract views or on a
 typical-only model.
 

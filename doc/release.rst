@@ -12,7 +12,7 @@ corner. How you connect it is described in the integration guide.
 Release 1.1
 -----------
 
-Release 1.1 is commit cd72cf2. It keeps the RTL, the placement and the
+Release 1.1 is commit 823437e. It keeps the RTL, the placement and the
 outline of release 1.0 and rebuilds the clock tree for power. At full load
 release 1.0 drew 7.774 mW in its standard cells, 5.291 mW of it in the clock
 network, against 5.890 mW in signoff-5, because every coarse clock gate was
@@ -22,17 +22,22 @@ below the core clock stop are kept whole, so the long runs across each unit
 stop with its gate, and only the bank gates below them are cloned by region.
 Leaf buffers are downsized where their slew allows, a driver of a few gates is
 strengthened instead of split, the SRAM branch leaves the trunk through
-buffers of its own, and branches are balanced to 0.04 ns. The mend stage now
-also routes again, with a diode, a net that still breaks an antenna rule. The
-fourth pass record holds the reading of release 1.0, the ideas judged on the
-same placement and the routed result. The specification (Clocking) gives the
-clock power budget that the tree meets.
+buffers of its own, and branches are balanced to 0.04 ns. The mend stage also
+routes again, with a diode, a net that still breaks an antenna rule. On the
+routed tree, the ECO stage delays a clock's early branches until every
+register arrives within 0.34 ns of the latest at the slow corner, since the
+tree is balanced on an estimate of its wires. The fourth pass record holds the
+reading of release 1.0, the ideas judged on the same placement, the skew
+mend and the routed result. The specification (Clocking) gives the clock
+power budget that the tree meets.
 
-``make signoff`` in a fresh clone of commit cd72cf2, with a build folder that
+``make signoff`` in a fresh clone of commit 823437e, with a build folder that
 started empty, rebuilt every stage at 8 threads, wrote the hand-off set, ran
 the own checks and then the installed sign-off command with ``--record`` and
-the lock compared (signoff-11). The run with ``--release`` on the same build has not been made yet. The
-release record in the run records holds the lines of the runs.
+the lock compared (signoff-14). The sign-off command then ran on the same
+build with ``--release`` (signoff-15). The release record in the run records
+holds the lines of both runs. The first candidate, commit cd72cf2, passed the
+same two runs (signoff-11 and signoff-12) with a skew of 0.453 ns.
 
 .. list-table:: Release record
    :header-rows: 1
@@ -40,14 +45,15 @@ release record in the run records holds the lines of the runs.
    * - Item
      - Value
    * - Commit
-     - cd72cf2
+     - 823437e
    * - Build
-     - signoff-11, ``make signoff`` from a clean checkout, 8 threads, about
-       166 minutes
+     - signoff-14, ``make signoff`` from a clean checkout, 8 threads, about
+       145 minutes
    * - Sign-off verdict
-     - ``SIGNOFF PASS pde: 30 passed; not applicable: frozen, rebuilt, levels, record`` (signoff-11, ``--record``, lock and goals compared)
+     - ``SIGNOFF PASS pde: 30 passed; not applicable: frozen, rebuilt, levels, record`` (signoff-14, ``--record``, lock and goals compared)
    * - Release verdict
-     - not run yet
+     - ``SIGNOFF PASS pde: 31 passed; not applicable: frozen, rebuilt, levels`` (signoff-15, ``--release``, with the faults planted at a
+       release and the record compared)
    * - Own checks
      - ``own checks PASS`` in the same build
    * - Read-back of the hand-off set
@@ -63,7 +69,7 @@ release record in the run records holds the lines of the runs.
    * - Target
      - Specification or limit
      - Release 1.0 (signoff-8)
-     - Release 1.1 (signoff-11)
+     - Release 1.1 (signoff-14)
    * - Full-load standard-cell power
      - at most 5.9 mW (the 5.890 mW of signoff-5)
      - 7.774 mW, clock 5.291 mW (68%)
@@ -75,27 +81,27 @@ release record in the run records holds the lines of the runs.
    * - Power at a quarter of the frame rate
      - at most 40% of full load
      - 34.7% (2.698 mW, clock 1.789)
-     - 36.8% (1.944 mW, clock 1.044)
+     - 36.8% (1.945 mW, clock 1.045)
    * - Sign-off power figure
      - none
      - ``power_mw=7.755``
-     - ``power_mw=5.3551``
+     - ``power_mw=5.3558``
    * - Core clock
      - 120 MHz at the slow corner, 5% OCV
      - WNS +0.183 ns, TNS 0
-     - WNS +0.326 ns, TNS 0
+     - WNS +0.312 ns, TNS 0
    * - Hold
      - met at both corners, at least +0.05 ns at the fast corner
      - +0.078 ns at the fast corner
-     - +0.075 ns at the fast corner
+     - +0.078 ns at the fast corner
    * - ``clk_core`` insertion delay, slow corner
      - at most 3.60 ns
      - 3.47 to 3.99 ns (missed)
-     - 2.83 to 3.29 ns
+     - 2.95 to 3.28 ns
    * - ``clk_core`` skew, slow corner
      - at most 0.40 ns
      - 0.52 ns (missed)
-     - 0.45 ns (missed)
+     - 0.33 ns
    * - Outline
      - die at most 3.54 mm2, 1.3:1
      - 3.535 mm2, 1.300:1
@@ -107,7 +113,7 @@ release record in the run records holds the lines of the runs.
    * - Placed standard cells after placement, in the final database
      - about 30,000
      - 30,318, 35,624
-     - 30,318, 34,660
+     - 30,318, 34,654
    * - Flops behind clock gates
      - at least 90%
      - 99.3%
@@ -119,18 +125,16 @@ release record in the run records holds the lines of the runs.
 
 Every other target of release 1.0 (static IR drop, routing layers, scan
 chains, DRC and LVS, coverage, lane cycles and pixel stalls) is held by the
-checks of signoff-11 and its own checks; their figures are in the release
+checks of signoff-14 and its own checks; their figures are in the release
 record.
 
 Open items of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The ``clk_core`` skew at the slow corner is 0.453 ns against the
-  specification's 0.40 ns. The branches are balanced on an estimate that gives
-  clock wires Metal2's resistance, and once routed on the upper layers the long
-  branches to the SRAM wrappers in the comb arrive up to 0.29 ns early. The
-  fourth pass record shows the effect of other wire values on the global
-  routes; none was checked on a routed build.
+* The quarter-rate share is 36.8% against the limit of 40%
+  (34.7% in release 1.0), since the fixed costs (registers, the trunk and the
+  core clock stop's share) weigh more against a smaller full load. Hold at the
+  fast corner is +0.078 ns against +0.05 ns.
 * Six mutants survive the testbench, as in release 1.0 (see its open items).
 * The specification does not divide the 3% static drop between the chip and
   the block, as in release 1.0.
@@ -307,7 +311,7 @@ Tools
 ``scripts/tool_versions.sh`` prints the version of every tool that the build
 needs, and fails when one is missing. Keep its output with the release record.
 The versions below were printed in the clone of signoff-8 after its run, and
-again in the clone of signoff-11, with the same result.
+again in the clones of signoff-11 and signoff-14, with the same result.
 
 .. list-table::
    :header-rows: 1
@@ -353,9 +357,9 @@ Known limitations
 * DRC and LVS treat the kit's SRAMs as black boxes.
 * The kit's extra DRC rules were not run: the sign-off command leaves them out
   at a release of over 10,000 cells, and says so in its DRC note.
-* Release 1.1 balances the clock tree on placement estimates only. Nothing
-  balances it again on the routed tree, which is why its skew misses the
-  budget.
+* The clock tree is balanced on placement estimates. On the routed tree the
+  ECO only delays early branches; a late branch is not sped up, so the
+  latest register sets the insertion delay that the placement estimate gave.
 * ``constraints/func.sdc`` and ``constraints/shift.sdc`` source the sign-off
   command's SDC helper from the place where that command is installed, as its
   help prescribes. The resolved SDCs of the hand-off set do not need it.

@@ -629,14 +629,16 @@ These limits come from four constraints:
   of the tree costs no idle power. At full load the part above the coarse
   gates switches in 86% of the cycles, and the budget below keeps it short.
 
-The routed tree of release 1.1 (signoff-11) meets the insertion delay
-(2.83 to 3.29 ns at the slow corner) and misses the skew by 0.05 ns
-(0.45 ns). Its branches were balanced on an estimate that gives clock wires
-Metal2's resistance, and the long branches to the SRAM wrappers in the comb
-came out up to 0.29 ns early once routed on the upper layers. The timing
-closes with that tree (setup +0.326 ns, hold +0.075 ns at the fast corner),
-so the skew budget stands as the aim of the next tree and the miss is listed
-in the release notes.
+The routed tree of release 1.1 (signoff-14) has an insertion delay of
+2.95 to 3.28 ns and a skew of 0.33 ns at the slow corner. Its branches are
+balanced on an estimate that gives clock wires Metal2's resistance, and the
+long branches to the SRAM wrappers in the comb come out up to 0.29 ns early
+once routed on the upper layers. The ECO stage therefore reads the arrivals
+on the extracted routes and delays each branch whose registers all arrive
+more than 0.34 ns before the latest register, leaving 0.06 ns of the budget
+to the stages after it; in release 1.1 it delayed one branch of ``u_tree1``
+and two leaves beside it. The timing closes with that tree (setup
++0.312 ns, hold +0.078 ns at the fast corner).
 
 Clock power budget
 ~~~~~~~~~~~~~~~~~~
@@ -685,7 +687,7 @@ split: 2.36 mW above the gates (1.67 mW of it in the tree from the tap to 122
 gates and clones spread over the band), 0.53 mW in gates and clones, and
 2.37 mW below the gates. The part above the gates was more than twice its
 budget, because every coarse gate was cloned by region and the tree above them
-ran in every cycle to each clone. Release 1.1 (signoff-11) draws 2.80 mW,
+ran in every cycle to each clone. Release 1.1 (signoff-14) draws 2.81 mW,
 and every part is within its budget: 0.24, 0.32, 0.49, 0.27 and 1.49 mW in
 the order of the table. ``make clock-power`` prints this split for the final
 database.

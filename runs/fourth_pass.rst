@@ -267,89 +267,193 @@ layer's values (``set_wire_rc -clock -layer``):
      - ``u_output``, ``u_coef1``
 
 Metal4 turns the error round, and Metal3 leaves part of it. A resistance
-between the two, checked on a routed and extracted build, is the next step
-for the skew; it was not taken into release 1.1, because it could not be
-checked on a routed build in time for the release run.
+between the two would have to be checked on a routed and extracted build for
+each placement; it was not taken, and the skew was mended on the routed tree
+instead (below).
+
+Skew on the routed tree
+-----------------------
+
+The clean build of commit cd72cf2 (signoff-11) passed every sign-off check
+with the tree of cts-27, and its ``clk_core`` skew at the slow corner was
+0.453 ns on the extracted final database. Its 5,861 register arrivals, read
+one by one at the slow corner and sorted by the clock gate or buffer above
+each, show that the skew has one early side and a broad late side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Arrival at the slow corner (ns)
+     - Below
+   * - 76
+     - 2.834 to 2.898
+     - one buffer of ``u_tree1``'s gated clock
+       (``clkbuf_1_0__f_u_tree1.gated_clk``): three bank gates and the
+       wrapper's own branch, next to the ``u_tree1`` SRAM in the comb
+   * - 2
+     - 2.900 to 2.956
+     -
+   * - 5,584
+     - 2.956 to 3.234
+     -
+   * - 199
+     - 3.234 to 3.287
+     - 21 gates and clones across the logic band
+
+Bringing the late side in would take changes to 21 branches; delaying the one
+early branch by 0.06 to 0.38 ns meets the budget.
+The ECO stage now does this on the extracted routes (commit 714a444, with the
+cells renamed in 823437e). For each clock it finds the registers that arrive
+more than ``ECO_SKEW_TARGET`` (0.34 ns, which leaves 0.06 ns of the budget to
+the stages after it) before the latest one, walks up from each to the highest
+tree cell whose registers all arrive that early and that feeds no SRAM, and
+puts delay cells in front of that cell (after it, where it is a clock gate
+with one load, so that the cells stop with the gate). Each cell is the
+smallest of ``CLOCK_DELAY_CELLS`` that closes the gap, as long as the
+branch's latest register stays ``ECO_SKEW_CEILING`` (0.02 ns) ahead of the
+clock's latest; the timing repair that follows in the same stage sees the
+new arrivals. The SRAM lead is left as it is.
+
+eco-8 ran the ECO stages of commit 714a444 and the stages after them on a
+copy of signoff-11's routed database (``5_2_route``, which the clean build of
+the release commit, signoff-14, made again byte for byte). Its first round
+found:
+
+.. code-block:: text
+
+   Clock clk_core: 5861 registers from 2.822 to 3.285 ns at the slow corner, skew 0.464 ns
+   Delayed branch clkbuf_1_0__f_u_tree1.gated_clk (76 registers) from 2.822 to 2.888 ns to 3.120 to 3.186 ns
+   Delayed branch clkbuf_2_3__f__36562__clone_67_net (4 registers) from 2.941 to 2.941 ns to 3.012 to 3.013 ns
+   Delayed branch clkbuf_2_0__f__36562__clone_67_net (4 registers) from 2.943 to 2.944 ns to 3.013 to 3.013 ns
+   Clock clk_core after the delays: 2.932 to 3.285 ns, skew 0.353 ns
+   Clock clk_pix: 230 registers from 1.352 to 1.426 ns at the slow corner, skew 0.075 ns
+   Clock skew delay cells: 3
+
+One ``sg13g2_dlygate4sd1_1`` moved the ``u_tree1`` branch by 0.30 ns, and
+one ``sg13g2_buf_1`` each moved two leaves of a bank gate clone by 0.07 ns.
+The summary line after the delays reads the changed nets without their
+wires, which puts the branch beside the delayed one early by about 0.02 ns.
+The second round read the re-extracted routes and added nothing:
+
+.. code-block:: text
+
+   Clock clk_core: 5861 registers from 2.960 to 3.289 ns at the slow corner, skew 0.330 ns
+   Clock skew delay cells: 0
+
+On eco-8's final database ``make clocks`` read ``clk_core`` at 2.954 to
+3.283 ns at the slow corner (skew 0.329 ns, mean 3.121 ns), 1.845 to
+2.044 ns at the typical corner (0.199 ns) and 1.215 to 1.366 ns at the fast
+corner (0.151 ns), and ``make timing`` read setup +0.312 ns and hold
++0.111 ns at the slow corner, and hold +0.078 ns at the fast corner, both
+modes, TNS 0. The first ECO round changed 234 cells and routed 423 nets again,
+against 232 and 420 in signoff-11. ``make signoff`` then ran on eco-8's build
+in its clone, with the lock compared (signoff-13): ``SIGNOFF PASS pde: 30
+passed; not applicable: frozen, rebuilt, levels, record``, own checks PASS,
+full load 5.280 mW with 2.828 mW in the clock group (5.280 and 2.828 mW in
+signoff-11), quarter rate 1.945 mW (36.8%), idle 0.382 mW (7.2%), and
+``power_mw=5.3558``. The clean build of commit 823437e is the release 1.1
+build (below).
 
 Routed result
 -------------
 
-The tree of cts-27 went through routing and the ECO stages unchanged. The
-clean build of commit cd72cf2 (signoff-11) is the release 1.1 build; its record
-holds every figure. Against release 1.0:
+The tree of cts-27 went through routing unchanged, and the ECO stage
+delayed its early branches on the extracted routes. The clean build of commit
+823437e (signoff-14) is the release 1.1 build; its record holds every figure.
+Against release 1.0 and the first candidate, cd72cf2, whose tree was not
+mended on the routes:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0 (signoff-8)
-     - Release 1.1 (signoff-11)
+     - cd72cf2 (signoff-11)
+     - Release 1.1 (signoff-14)
    * - Full load, standard cells (mW)
      - 7.774
+     - 5.280
      - 5.280
    * - of which the clock group (mW)
      - 5.291 (68%)
      - 2.828 (54%)
+     - 2.828 (54%)
    * - Idle (mW, share, clock group)
      - 0.392, 5.0%, 0.276
+     - 0.382, 7.2%, 0.266
      - 0.382, 7.2%, 0.266
    * - Quarter rate (mW, share, clock group)
      - 2.698, 34.7%, 1.789
      - 1.944, 36.8%, 1.044
+     - 1.945, 36.8%, 1.045
    * - ``clk_core`` slow (ns)
      - 3.471 to 3.992 (skew 0.520)
      - 2.834 to 3.287 (skew 0.453)
+     - 2.954 to 3.283 (skew 0.329)
    * - ``clk_core`` typical (ns)
      - 2.176 to 2.526 (skew 0.351)
      - 1.803 to 2.038 (skew 0.235)
+     - 1.845 to 2.044 (skew 0.199)
    * - ``clk_core`` fast (ns)
      - 1.455 to 1.698 (skew 0.243)
      - 1.208 to 1.357 (skew 0.149)
+     - 1.215 to 1.366 (skew 0.151)
    * - Setup WNS func slow, fast (ns)
      - +0.183, +3.156
      - +0.326, +3.205
+     - +0.312, +3.204
    * - Hold WNS func slow, fast (ns)
      - +0.201, +0.078
      - +0.104, +0.075
+     - +0.111, +0.078
    * - Setup, hold WNS shift slow (ns)
      - +6.099, +0.201
      - +6.111, +0.104
+     - +6.111, +0.111
    * - Setup, hold WNS shift fast (ns)
      - +7.513, +0.078
      - +7.517, +0.075
+     - +7.517, +0.078
    * - TNS, every mode and corner
+     - 0
      - 0
      - 0
    * - Tree buffers, gate clones, balancing cells
      - 2,417, 316, 604
      - 2,106, 211, 544
+     - 2,106, 211, 547
    * - Hold buffers, antenna diodes
      - 593, 923
      - 393, 742
+     - 395, 732
    * - Placed cells, final
      - 35,624
      - 34,660
+     - 34,654
    * - Utilization
      - 56.3%
      - 55.2%
+     - 55.2%
 
 The two thin margins of release 1.0 moved as follows: hold at the fast corner
-is +0.075 ns (+0.078 ns before), and the quarter-rate share rose from 34.7%
+is +0.078 ns, as in release 1.0, and the quarter-rate share rose from 34.7%
 to 36.8%, since the fixed costs (registers, the trunk and the core clock
 stop's share) now weigh more against a smaller full load. The placed cells per
 stage were 30,318 after placement, 33,582 after the clock tree,
 34,330 after global route, 34,405 after detailed routing,
-34,644 after the first ECO, 34,659 after the second and
-34,660 in the final database.
+34,642 after the first ECO, 34,654 after the second,
+34,654 after the mend stage and 34,654 in the final database.
 
 The path that limited release 1.0 (+0.183 ns) ran from
 ``u_compressor.step[2]_reg`` through four buffer levels to the enable of
 ``u_dctacc.u_gate.u_cell_clone_265``, whose clock arrived 1.7 ns before the
 launching register's. The ``u_dctacc`` gate now has no clones, its enable
 drives one gate, and the same path ends at ``u_dctacc.u_gate.u_cell`` with
-+1.890 ns of slack. The worst setup path of release 1.1 (+0.326 ns at the slow corner) runs from ``u_compressor.coef_wr_bank_reg`` through an ``sg13g2_inv_1`` that drives 0.24 pF at a 1.51 ns edge, the enable buffer of bank gate ``_36627_`` and two levels of ``sg13g2_buf_1`` to the enable of that gate's clone 156, whose clock arrives at 2.07 ns. A bank gate's clones still fan their enable out over the unit, so resizing that enable tree is where the next setup margin lies.
++1.891 ns of slack (signoff-14). The worst setup path of release 1.1 (+0.312 ns at the slow corner) is the one that limited cd72cf2 (+0.326 ns in signoff-11): from ``u_compressor.coef_wr_bank_reg``, whose clock arrives at 3.237 ns, through an ``sg13g2_inv_1`` that drives 0.24 pF at a 1.51 ns edge, the enable buffer of bank gate ``_36627_`` and two levels of ``sg13g2_buf_1`` to the enable of that gate's clone 156, whose clock arrives at 2.216 ns after the next edge (both with the clock derates). A bank gate's clones still fan their enable out over the unit, so resizing that enable tree is where the next setup margin lies.
 
-Detailed routing took 2,309 s in signoff-11, against 2,357 s in signoff-8
+Detailed routing took 2,832 s in signoff-14 and 2,309 s in signoff-11, both
+with other builds on the machine, against 2,357 s in signoff-8
 and 1,638 s in signoff-5. The routing logs of signoff-5 and signoff-8 were
 read side by side. The derived outline raised the global route's usage by
 half a point (17.58% to 18.10%, Metal2 33.6% to 34.3%, no overflow in

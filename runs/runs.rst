@@ -704,6 +704,61 @@ yet.
      - 34,660 placed
      - 0.701
      - 55.2%
+   * - signoff-12 (``--release`` on signoff-11's build)
+     - cd72cf2
+     - release
+     - +0.326
+     - 0
+     - +0.075 (fast)
+     - 0
+     - 0 (kit deck)
+     - 34,660 placed
+     - 0.701
+     - 55.2%
+   * - eco-8 (ECO stages with the skew step, on a copy of signoff-11's routed database)
+     - 714a444
+     - final
+     - +0.312
+     - 0
+     - +0.078 (fast)
+     - 0
+     - see signoff-13
+     - 34,654 placed
+     - 0.701
+     - 55.2%
+   * - signoff-13 (make signoff on eco-8's build, lock compared)
+     - 714a444
+     - sign-off
+     - +0.312
+     - 0
+     - +0.078 (fast)
+     - 0
+     - 0 (kit deck)
+     - 34,654 placed
+     - 0.701
+     - 55.2%
+   * - signoff-14 (clean checkout, lock compared)
+     - 823437e
+     - sign-off
+     - +0.312
+     - 0
+     - +0.078 (fast)
+     - 0
+     - 0 (kit deck)
+     - 34,654 placed
+     - 0.701
+     - 55.2%
+   * - signoff-15 (``--release`` on signoff-14's build)
+     - 823437e
+     - release
+     - +0.312
+     - 0
+     - +0.078 (fast)
+     - 0
+     - 0 (kit deck)
+     - 34,654 placed
+     - 0.701
+     - 55.2%
 
 Rows cts-7 and grt-3 have propagated clocks, after repair at both corners,
 with placement and global-route parasitics. The global-route stage was still
@@ -756,9 +811,15 @@ clock tree stages on that placed database, and grt-11 to grt-16 global route
 stages after some of them (see the fourth pass record). signoff-10 is ``make
 signoff`` from a clean clone of commit e11ba74, whose antenna check failed on
 one net. signoff-11 is ``make signoff`` from a clean clone of commit cd72cf2,
-which routes such a net again in the mend stage, recorded in
-``runs/release_1_1.rst`` with the release run on its build. The layout picture ``runs/pde_final.png`` is now
-signoff-11's.
+which routes such a net again in the mend stage; signoff-12 is ``signoff run
+--release`` on its build, and both passed, with a ``clk_core`` skew of
+0.453 ns at the slow corner. eco-8 ran the ECO stages of commit 714a444, which
+delay a clock's early branches on the extracted routes, and the stages after
+them on a copy of signoff-11's routed database; signoff-13 is ``make
+signoff`` continued on that build in its clone. signoff-14 is ``make
+signoff`` from a clean clone of commit 823437e, which names the skew cells as
+balancing cells, and signoff-15 is ``signoff run --release`` on its build; both are recorded in ``runs/release_1_1.rst``. The layout picture ``runs/pde_final.png`` is now
+signoff-14's.
 
 The records below cover the runs that decided something.
 
