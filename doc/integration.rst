@@ -440,7 +440,12 @@ typical-only model.
      - Estimated. The kit's extraction rules are nominal, and the slow and fast
        corners scale their capacitance by 1.12 and 0.88.
    * - Metal and TopMetal1 density
-     - Not checked, and the block holds no metal fill.
+     - Not checked by the sign-off command, and the block holds no fill. The
+       kit's density deck on the release 1.2 GDS (density-19) finds the
+       minimums missed on Activ (31.2% global), Metal1 to Metal5 (5.9% to
+       25.4% global, windows down to 1.3%) and TopMetal1 (8.4%), none over a
+       maximum (``runs/release_1_2.rst``, Metal density). Fill the block with
+       the chip, and extract again with the fill.
    * - Scan capture
      - Not timed or simulated, and no patterns exist. Only the shift is timed
        and simulated through every chain.

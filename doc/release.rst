@@ -82,8 +82,19 @@ build with ``--release`` and a report folder of its own (signoff-18). Both
 ``make clock-power`` stopped on the spare flip-flops' clockless clock pins;
 commit 77dcbcf, the release, fixes that report and changes no input of the
 build, and its ``make clock-power`` on signoff-17's build gave the clock
-power below. A clean checkout of the release commit with an empty build
-folder has not been built; that run is the first item open.
+power below.
+
+``make signoff`` in a fresh clone of commit 77dcbcf, with a build folder that
+started empty, then rebuilt every stage at 8 threads, the hand-off set, the
+reports and the own checks, and ran the sign-off command with ``--record``,
+the lock compared and the extra DRC rules on (signoff-19). Its synthesized netlist and stage databases, from
+synthesis to the final database, are byte for byte those of signoff-16 and
+signoff-17 (signoff-17's from the mend stage on), but for the global route
+database, which has the same size and differs in 2,619 single bytes while the
+detailed route read from it is the same; its GDS and SPEF files differ from
+signoff-17's only in their date stamps, so the figures below are signoff-19's and signoff-17's alike. The sign-off command ran on that build
+with ``--release`` and a report folder of its own (signoff-20), and ``make
+readback`` read its hand-off set.
 
 .. list-table:: Release record
    :header-rows: 1
@@ -91,23 +102,28 @@ folder has not been built; that run is the first item open.
    * - Item
      - Value
    * - Commit
-     - 77dcbcf (signoff-17 and signoff-18 ran at f417957, which differs only in
-       the clock power report script)
+     - 77dcbcf
    * - Build
-     - signoff-16, ``make signoff`` from a clean checkout of bb0b1fc, 8 threads,
-       173 minutes; signoff-17, ``make signoff`` at f417957 continued in the
-       same build folder, 53 minutes
+     - signoff-19, ``make signoff`` from a clean checkout of 77dcbcf with an
+       empty build folder, 8 threads, 165 minutes
    * - Sign-off verdict
-     - ``SIGNOFF PASS pde: 30 passed; not applicable: frozen, rebuilt, levels, record`` (signoff-17, ``--record``, lock and goals compared, extra DRC
-       rules on); signoff-16: ``SIGNOFF FAIL pde (not signed off): 28 passed;
-       failed: drc, faults; not applicable: frozen, rebuilt, levels, record``
+     - ``SIGNOFF PASS pde: 30 passed; not applicable: frozen, rebuilt, levels, record`` (signoff-19, ``--record``, lock and goals compared,
+       extra DRC rules on)
    * - Release verdict
-     - ``SIGNOFF PASS pde: 31 passed; not applicable: frozen, rebuilt, levels`` (signoff-18, ``--release``, with the faults planted at a
-       release and the record compared)
+     - ``SIGNOFF PASS pde: 31 passed; not applicable: frozen, rebuilt, levels`` (signoff-20, ``--release``, with the faults planted at
+       a release and the record compared)
    * - Own checks
-     - ``own checks PASS`` in signoff-16 and signoff-17
+     - ``own checks PASS`` in signoff-19
    * - Read-back of the hand-off set
-     - ``READBACK PASS: 57 passed, 0 failed`` on signoff-17's build
+     - ``READBACK PASS: 57 passed, 0 failed`` on signoff-19's build
+   * - Earlier runs
+     - signoff-16, a clean checkout of bb0b1fc: ``SIGNOFF FAIL pde (not
+       signed off): 28 passed; failed: drc, faults; not applicable: frozen,
+       rebuilt, levels, record``; signoff-17, ``make signoff`` at f417957
+       continued in signoff-16's build folder: ``SIGNOFF PASS pde: 30 passed;
+       not applicable: frozen, rebuilt, levels, record``; signoff-18,
+       ``--release`` on signoff-17's build: ``SIGNOFF PASS pde: 31 passed; not
+       applicable: frozen, rebuilt, levels``
    * - Open sign-off items
      - none in ``signoff/pending``
    * - Die
@@ -119,7 +135,7 @@ folder has not been built; that run is the first item open.
    * - Target
      - Specification or limit
      - Release 1.1 (signoff-14)
-     - Release 1.2 (signoff-17)
+     - Release 1.2 (signoff-19)
    * - Full-load standard-cell power
      - at most 5.9 mW
      - 5.280 mW, clock 2.828 mW (54%)
@@ -199,8 +215,9 @@ folder has not been built; that run is the first item open.
    * - Kit's extra DRC rules
      - no marker
      - not run
-     - signoff-16: one marker of the main deck (``M2.b``), none of the extra
-       rules; signoff-17: no marker of either, the extra rules included (``drc`` 1,756 s)
+     - no marker of the main deck or of the extra rules (``drc`` 1,814 s);
+       signoff-16 had one marker of the main deck (``M2.b``) and none of the
+       extra rules
    * - Mutants
      - 26 of 30, 14 of 20
      - 26 of 30, 18 of 20
@@ -211,24 +228,21 @@ measured apart. Setup at the slow corner gained 0.55 ns over release 1.1,
 because the transition limit removed the slow edges on the critical paths
 (the worst path of release 1.1 crossed a 1.51 ns edge into the bank gates'
 enable tree); the worst path is now ``u_channel.cell_x[1]_reg`` to
-``u_compressor.buffer_s1[23]_reg`` (+0.856 ns in signoff-16; +0.859 ns in signoff-17).
+``u_compressor.buffer_s1[23]_reg`` (+0.856 ns in signoff-16; +0.859 ns in signoff-17 and signoff-19).
 
 Open items of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* No clean checkout of commit 77dcbcf has been built with an empty build
-  folder. signoff-17 rebuilt the mend stage and those after it in the build
-  folder of signoff-16, a clean checkout of bb0b1fc whose stages before the
-  mend stage have the same inputs.
-* The clock network draws 2.823 mW at full load (``make clock-power`` at
-  77dcbcf on signoff-17's build), within the 3.40 mW of the clock power
+* The clock network draws 2.823 mW at full load (``make clock-power`` in
+  signoff-19), within the 3.40 mW of the clock power
   budget (specification, Clocking, Clock power budget), but its third part,
   the tree from the tap to the coarse gates, draws 0.544 mW against 0.50
   (release 1.1: 0.489): 42 buffers and 47 balancing cells above the gates
   against 30 and 33. The other parts: 0.218, 0.319, 0.273 and 1.467 mW.
 * A release run over 10,000 cells leaves the kit's extra DRC rules out
-  whatever ``signoff/pde.toml`` asks, so signoff-16 and signoff-17 hold them
-  and signoff-18 does not.
+  whatever ``signoff/pde.toml`` asks, so signoff-16, signoff-17 and
+  signoff-19 hold them, and the release runs signoff-18 and signoff-20 do
+  not.
 
 * Hold at the fast corner is +0.077 ns against +0.05 ns, and the
   quarter-rate share is 36.7% against 40%. Both are met, and both are thin.
@@ -241,6 +255,15 @@ Open items of release 1.2
   changed nets (657 nets in a two-net test on release 1.1, 548 in the
   trial), which stays inside the metal masks.
 * Six mutants survive the testbench, as in releases 1.0 and 1.1.
+* The block holds no fill, and the sign-off command does not check density.
+  The kit's density deck on signoff-19's GDS (density-19, ``run_drc.py
+  --density_only``) finds every global and 800 um window minimum missed on
+  Metal1 to Metal5 (global Metal1 25.4%, Metal2 18.4%, Metal3 19.7%, Metal4
+  18.5%, Metal5 5.9% against 35%; windows as low as 1.3% on Metal4 over the
+  north-east of the logic band against 25%), and the global minimums of
+  Activ (31.2% against 35%) and TopMetal1 (8.4% against 25%). No maximum is
+  exceeded. Fill is left to the chip (``runs/release_1_2.rst``, Metal
+  density).
 * The skew step only delays early branches; the latest register keeps the
   insertion delay that the tree estimate gave.
 

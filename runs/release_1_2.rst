@@ -1,90 +1,175 @@
 Release 1.2 sign-off runs
 =========================
 
-Three sign-off runs make release 1.2.
+Release 1.2 is commit 77dcbcf. Three runs make it:
 
-* signoff-16: ``make signoff`` in a fresh clone of commit bb0b1fc, with a
+* signoff-19: ``make signoff`` in a fresh clone of commit 77dcbcf, with a
   build folder inside the clone that started empty and nothing taken from an
   earlier build, at 8 threads, beside the source of the locked limits, so the
-  sign-off run compared the lock, and with the kit's extra DRC rules on. It
-  failed on one marker of the kit's deck and on one fault's build.
+  sign-off run compared the lock, with the kit's extra DRC rules on and
+  ``--record``. It rebuilt every stage, the hand-off set and the reports, ran
+  the own checks and the sign-off command, and ended with status 0 after
+  9,871 s (165 minutes), counted from the start of ``make`` to its last line.
+  The ``runs/signoff.csv`` that it renewed holds the same 15 figures as the
+  one committed before it.
+* signoff-20: ``signoff run signoff/pde.toml --release -j 8 --out`` a folder
+  of its own, on signoff-19's build in the clone.
+* readback-19: ``make readback`` on signoff-19's hand-off set, run beside
+  signoff-20.
+
+density-19, the kit's density deck on signoff-19's GDS, is recorded below
+(Metal density); it is not a sign-off run.
+
+Three earlier runs led to it:
+
+* signoff-16: ``make signoff`` in a fresh clone of commit bb0b1fc, set up as
+  signoff-19 was. It failed on one marker of the kit's deck and on one
+  fault's build.
 * signoff-17: ``make signoff`` at commit f417957 in the same clone and build
   folder. Commit f417957 routes the notched net again in the mend stage and
   keeps the fault off the spare ties. The stages up to the slew stage found
   the content of their inputs unchanged and did not run; the mend and finish
   stages, the hand-off set, the reports, the own checks and the sign-off run
-  ran again.
+  ran again. It passed, but ``make`` ended with status 2 since ``make
+  clock-power`` stopped on the spare flip-flops (fixed in 77dcbcf).
 * signoff-18: ``signoff run signoff/pde.toml --release -j 6`` on
-  signoff-17's build, with a report folder of its own, started while
-  signoff-17's own checks ran.
+  signoff-17's build, with a report folder of its own. It passed.
 
 A first clean build of commit 6c7858a was stopped during detailed routing,
 once the metal-only ECO stage had been corrected (commit bb0b1fc); it
-produced no result. A clean checkout of f417957 with an empty build folder
-has not been built.
+produced no result.
 
+signoff-19 against signoff-16 and signoff-17
+--------------------------------------------
+
+The build is repeatable at a fixed thread count. Compared by MD5 with the
+files of signoff-16's clone (which holds signoff-17's results from the mend
+stage on), signoff-19's synthesized netlist and each stage database from
+``1_synth.odb`` to ``6_final.odb`` are the same byte for byte, but for
+``5_1_grt.odb``: it has the same size (36,803,241 bytes) and differs in 2,619
+single bytes, most of them 131 bytes apart, and the detailed route that the
+next stage builds from it, ``5_2_route.odb``, is the same byte for byte. The GDS
+differs only in the date stamps of its library and structure records (the
+MD5 of the records with those stamps blanked is the same for both), and each
+SPEF only in its ``*DATE`` line. The timing, data slew, clock power, cell
+count and antenna reports are the same byte for byte, the clock reports
+differ only in the paths of the files read, and the placement endpoint
+report only in the order of two lines of equal slack. The layout picture
+``runs/pde_final.png`` is the same file. The figures of this record are
+therefore signoff-19's and signoff-17's alike.
 
 Stage times
 -----------
 
-Each stage's time as printed by signoff-16's ``make signoff`` (``X took N s``), and
-signoff-17's for the stages that it rebuilt.
+Each stage's time as printed by signoff-19's ``make signoff`` (``X took N s``):
 
 .. code-block:: text
 
-   synth took 108 s
-   floorplan took 1 s
-   scan took 2 s
-   pdn took 2 s
-   place took 182 s
-   cts took 113 s
-   grt took 371 s
-   drt took 2738 s
-   eco took 1495 s
-   eco2 took 1483 s
-   slew took 681 s
-   mend took 10 s
-   finish took 15 s
-   own-xcheck-rtl took 6 s
-   own-xcheck-netlist took 36 s
-   own-utilization took 5 s
-   own-gating took 5 s
-   own-layers took 28 s
-   own-scan took 91 s
-   own-clock-stop-rtl took 23 s
-   own-clock-stop-netlist took 150 s
-   own-power took 613 s
-
-signoff-16's ``make signoff`` ended with status 2 after 10373 s (173 minutes), counted from the clone to the last line of its log.
-
-signoff-17 rebuilt these stages and ran these own checks:
-
-.. code-block:: text
-
-   mend took 510 s
+   synth took 112 s
+   floorplan took 2 s
+   scan took 3 s
+   pdn took 5 s
+   place took 166 s
+   cts took 135 s
+   grt took 408 s
+   drt took 2898 s
+   eco took 1195 s
+   eco2 took 1040 s
+   slew took 409 s
+   mend took 402 s
    finish took 8 s
-   own-xcheck-rtl took 0 s
-   own-xcheck-netlist took 14 s
-   own-utilization took 2 s
+   own-xcheck-rtl took 1 s
+   own-xcheck-netlist took 16 s
+   own-utilization took 3 s
    own-gating took 4 s
-   own-layers took 11 s
-   own-scan took 41 s
-   own-clock-stop-rtl took 1 s
-   own-clock-stop-netlist took 74 s
-   own-power took 435 s
+   own-layers took 19 s
+   own-scan took 64 s
+   own-clock-stop-rtl took 16 s
+   own-clock-stop-netlist took 102 s
+   own-power took 699 s
 
-signoff-17's ``make signoff`` ended with status 2 after 3153 s (53 minutes):
-its sign-off run passed, but ``make clock-power`` stopped with STA-2204 on
-the first spare flip-flop, whose clock pin sees no clock (signoff-16's had
-stopped the same way). Commit 77dcbcf passes over such pins, and ``make
-clock-power`` at that commit on signoff-17's build wrote the report below.
+signoff-16's ``make signoff`` took 10,373 s (drt 2,738 s, eco 1,495 s, eco2
+1,483 s, slew 681 s, mend 10 s); signoff-17 rebuilt the mend stage in 510 s
+and the finish stage in 8 s.
 
+The sign-off run (signoff-19)
+-----------------------------
+
+The sign-off command's lines and notes, in the order printed:
+
+.. code-block:: text
+
+   signoff 1.6d: pde (block, ihp-sg13g2); logs in build/signoff/pde
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 5 s
+           note: the design has 23360 of the 60000 cells planned
+   PASS  structure    6 of 6 items passed, 13 s
+   PASS  coverage     3 of 3 items passed, 26 s
+   PASS  antenna      1 of 1 items passed, 56 s
+   PASS  bench        16 of 16 items passed, 70 s
+   PASS  placement    3 of 3 items passed, 80 s
+   PASS  grid         7 of 7 items passed, 89 s
+   PASS  crossings    7 of 7 items passed, 140 s
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   PASS  electrical   19 of 19 items passed, 146 s
+           note: antenna diodes count as capacitance, and not as fanout
+   PASS  parasitics   3 of 3 items passed, 147 s
+   PASS  equiv        6 of 6 items passed, 156 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   PASS  slack        36 of 36 items passed, 156 s
+   PASS  corners      12 of 12 items passed, 158 s
+           note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+   PASS  macros       11 of 11 items passed, 160 s
+   PASS  exceptions   3 of 3 items passed, 227 s
+   PASS  constrained  19 of 19 items passed, 227 s
+           note: timed by set_max_delay alone, with no port budget: rst_core_n, rst_pix_n
+   PASS  clocks       16 of 16 items passed, 228 s
+   PASS  sdc          23 of 23 items passed, 230 s
+   PASS  power        4 of 4 items passed, 406 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  ir           2 of 2 items passed, 574 s
+           note: static, with ideal supplies: VSS over its 41 pin shapes on TopMetal1; VDD over its 44 pin shapes on TopMetal1
+   PASS  routing      6 of 6 items passed, 620 s
+           note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  gatesim      24 of 24 items passed, 689 s
+   PASS  lvs          11 of 11 items passed, 891 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+   PASS  rtl          6 of 6 items passed, 1069 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   PASS  mutants      2 of 2 items passed, 1088 s
+           note: survivor 8 (all): rtl/pde.sv:222: u_lanes.quiet inverted in 'assign core_quiet = fifo_quiet & decoder_quiet & channel_quiet & compressor_quiet & scheduler_quiet', in the logic of core_quiet
+           note: survivor 10 (all): rtl/lane_array.sv:79: '~backend_enable' inverted in '~backend_enable & ~|running', in the logic of u_lanes.quiet
+           note: survivor 12 (all): rtl/core_sleep.sv:26: u_core_sleep.u_gate.en stuck at 1
+           note: survivor 29 (all): rtl/det_output.sv:86: u_output.count[0] stuck at 1 in 'count != '0', in the logic of u_output.awake_next (Yosys's $reduce_bool, pin A, bit 0 of 4)
+           note: survivor 95 (control): rtl/window_scheduler.sv:350: u_band_fetch.group_done stuck at 0 in '~active | group_done', in the logic of u_scheduler.start
+           note: survivor 110 (control): rtl/channel_unit.sv:233: u_channel.active stuck at 0 in '~active', in the logic of u_channel.quiet
+   PASS  drc          3 of 3 items passed, 1814 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 64 s
+           note: 11 faults are planted only at a release
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_window_cycles=31 bench_pixel_stall_cycles=0 synth_cells=24990 die_area_um2=3.5349e+06 core_area_um2=3.3399e+06 cell_area_um2=7.1466e+05 wire_length_um=2.8738e+06 power_mw=5.4186 period_ns=8.333 setup_slack_ns=0.85907 hold_slack_ns=0.077179 timed_endpoints=27320 exceptions=16 excepted_endpoints=104 max_delays_ns=8.333
+   SIGNOFF PASS pde: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The drc item ran the main deck and the six extra decks (``extra0`` to
+``extra5``); each report holds no marker.
 
 The sign-off run of signoff-16
 ------------------------------
 
 signoff-16's failed items and its verdict, as printed (the other 28 checks
-passed, with the same notes as signoff-17's below):
+passed, with the same notes as signoff-19's above):
 
 .. code-block:: text
 
@@ -113,79 +198,17 @@ Routed again alone on a copy of the mend stage's database, the net took a
 straight Metal2 run from its via, with no jog. The signoff-16 drc run's
 extra decks (extra0 to extra5) held no marker.
 
-The sign-off run (signoff-17)
------------------------------
+The sign-off run of signoff-17
+------------------------------
 
-The sign-off command's lines and notes, in the order printed:
-
-.. code-block:: text
-
-   N/A   frozen       the configuration freezes nothing
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  lock         3 of 3 items passed, 0 s
-   PASS  design       14 of 14 items passed, 1 s
-   PASS  size         2 of 2 items passed, 4 s
-           note: the design has 23360 of the 60000 cells planned
-   PASS  structure    6 of 6 items passed, 10 s
-   PASS  bench        16 of 16 items passed, 19 s
-   PASS  placement    3 of 3 items passed, 24 s
-   PASS  antenna      1 of 1 items passed, 53 s
-   PASS  coverage     3 of 3 items passed, 57 s
-   PASS  parasitics   3 of 3 items passed, 63 s
-   PASS  electrical   19 of 19 items passed, 66 s
-           note: antenna diodes count as capacitance, and not as fanout
-   PASS  crossings    7 of 7 items passed, 66 s
-           note: mode shift only shifts scan chains, and was not searched
-           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
-           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
-   PASS  slack        36 of 36 items passed, 70 s
-   PASS  corners      12 of 12 items passed, 70 s
-           note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
-   PASS  equiv        6 of 6 items passed, 72 s
-           note: compared only with scan_en = 0, test_mode = 0
-           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
-   PASS  grid         7 of 7 items passed, 83 s
-   PASS  constrained  19 of 19 items passed, 111 s
-           note: timed by set_max_delay alone, with no port budget: rst_core_n, rst_pix_n
-   PASS  clocks       16 of 16 items passed, 112 s
-   PASS  exceptions   3 of 3 items passed, 112 s
-   PASS  sdc          23 of 23 items passed, 116 s
-   PASS  macros       11 of 11 items passed, 285 s
-   PASS  power        4 of 4 items passed, 324 s
-           note: activity comes from a run without cell delays, so glitch power is left out
-   PASS  routing      6 of 6 items passed, 437 s
-           note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
-           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
-   PASS  ir           2 of 2 items passed, 465 s
-           note: static, with ideal supplies: VSS over its 41 pin shapes on TopMetal1; VDD over its 44 pin shapes on TopMetal1
-   PASS  gatesim      24 of 24 items passed, 520 s
-   PASS  lvs          11 of 11 items passed, 663 s
-           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
-   PASS  rtl          6 of 6 items passed, 849 s
-           note: compared only with scan_en = 0, test_mode = 0
-           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
-   PASS  mutants      2 of 2 items passed, 886 s
-           note: survivor 8 (all): rtl/pde.sv:222: u_lanes.quiet inverted in 'assign core_quiet = fifo_quiet & decoder_quiet & channel_quiet & compressor_quiet & scheduler_quiet', in the logic of core_quiet
-           note: survivor 10 (all): rtl/lane_array.sv:79: '~backend_enable' inverted in '~backend_enable & ~|running', in the logic of u_lanes.quiet
-           note: survivor 12 (all): rtl/core_sleep.sv:26: u_core_sleep.u_gate.en stuck at 1
-           note: survivor 29 (all): rtl/det_output.sv:86: u_output.count[0] stuck at 1 in 'count != '0', in the logic of u_output.awake_next (Yosys's $reduce_bool, pin A, bit 0 of 4)
-           note: survivor 95 (control): rtl/window_scheduler.sv:350: u_band_fetch.group_done stuck at 0 in '~active | group_done', in the logic of u_scheduler.start
-           note: survivor 110 (control): rtl/channel_unit.sv:233: u_channel.active stuck at 0 in '~active', in the logic of u_channel.quiet
-   PASS  drc          3 of 3 items passed, 1756 s
-           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
-           note: density was not checked
-   N/A   levels       no macro is a hardened block with a gds and no netlist
-   PASS  goals        2 of 2 items passed, 0 s
-   PASS  faults       8 of 8 items passed, 62 s
-           note: 11 faults are planted only at a release
-   N/A   record       15 figures were written to runs/signoff.csv, not compared
-   figures: bench_window_cycles=31 bench_pixel_stall_cycles=0 synth_cells=24990 die_area_um2=3.5349e+06 core_area_um2=3.3399e+06 cell_area_um2=7.1466e+05 wire_length_um=2.8738e+06 power_mw=5.4186 period_ns=8.333 setup_slack_ns=0.85907 hold_slack_ns=0.077179 timed_endpoints=27320 exceptions=16 excepted_endpoints=104 max_delays_ns=8.333
-   SIGNOFF PASS pde: 30 passed; not applicable: frozen, rebuilt, levels, record
+``SIGNOFF PASS pde: 30 passed; not applicable: frozen, rebuilt, levels,
+record``, with the same figures line as signoff-19's and the drc item in
+1,756 s.
 
 Own checks, timing and clocks
 -----------------------------
 
-The own checks on signoff-17's final database:
+The own checks on signoff-19's final database:
 
 .. code-block:: text
 
@@ -517,7 +540,7 @@ The hand-off set
    pde_shift.sdc        40,406 bytes
    pde_power.txt         1,010 bytes
 
-``make readback`` then read signoff-17's hand-off set back in the clone (the
+``make readback`` then read signoff-19's hand-off set back in the clone (readback-19) (the
 method and the tolerance are in the hand-off record). A selection of its
 lines:
 
@@ -534,14 +557,98 @@ lines:
    PASS power figures: full load 5.340 mW, idle 0.380 mW, quarter frame rate 1.961 mW
    READBACK PASS: 57 passed, 0 failed
 
-The release run (signoff-18)
+Metal density (density-19)
+--------------------------
+
+The sign-off command leaves density out (its drc note: "density was not
+checked"), and the block holds no fill. To give the chip team figures, the
+kit's own density deck ran on signoff-19's GDS with the kit's script
+(``run_drc.py --density_only --density_thr=4``, top cell ``pde``), in 695 s.
+It reports 13 rules below their minimum and none over a maximum: every
+minimum of global density and every minimum of the 800 x 800 um windows
+fails on Metal1 to Metal5, and the global minimums fail on Activ, TopMetal1
+and TopMetal2 (the block draws nothing on TopMetal2, which is the chip's).
+Global densities over the die, with the kit's minimum:
+
+.. code-block:: text
+
+   AFil.g   Activ       31.183 %  (at least 35)
+   M1.j     Metal1      25.418 %  (at least 35)
+   M2.j     Metal2      18.379 %  (at least 35)
+   M3.j     Metal3      19.741 %  (at least 35)
+   M4.j     Metal4      18.520 %  (at least 35)
+   M5.j     Metal5       5.928 %  (at least 35)
+   TM1.c    TopMetal1    8.442 %  (at least 25)
+   TM2.c    TopMetal2    0.000 %  (at least 25)
+
+The windows below 25% (rules M1Fil.h to M5Fil.h): Metal1 5 windows, lowest
+16.8%; Metal2 15, lowest 4.8%; Metal3 15, lowest 5.3%; Metal4 15, lowest
+1.3%; Metal5 20, lowest 2.8%. The lowest lie over the logic band in the north
+and north-east of the die (Metal2 to Metal4, x 1,344 to 2,144 um, y 849 to
+1,649 um); the windows over the SRAM comb in the south are the fullest. Gate poly
+passes its rule (GFil.g). The block therefore needs fill on Activ and on
+Metal1 to TopMetal1 before tape-out; release 1.2 leaves that to the chip's
+fill step, and its parasitics were extracted without fill.
+
+The release run (signoff-20)
 ----------------------------
+
+``signoff run signoff/pde.toml --release -j 8 --out`` a folder of its own, on
+signoff-19's build in the clone, with the lock compared, the faults planted
+at a release and the record that signoff-19 renewed compared; 3,132 s from
+start to end of its log. The notes are left out here, but for the one on the extra
+DRC rules: a release of over 10,000 cells leaves them out whatever the
+configuration asks, so signoff-19 is the run of the release that holds them.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 6 s
+   PASS  structure    6 of 6 items passed, 18 s
+   PASS  coverage     3 of 3 items passed, 51 s
+   PASS  antenna      1 of 1 items passed, 69 s
+   PASS  placement    3 of 3 items passed, 98 s
+   PASS  bench        16 of 16 items passed, 107 s
+   PASS  grid         7 of 7 items passed, 111 s
+   PASS  crossings    7 of 7 items passed, 116 s
+   PASS  equiv        6 of 6 items passed, 116 s
+   PASS  parasitics   3 of 3 items passed, 163 s
+   PASS  electrical   19 of 19 items passed, 166 s
+   PASS  slack        36 of 36 items passed, 169 s
+   PASS  corners      12 of 12 items passed, 169 s
+   PASS  clocks       16 of 16 items passed, 339 s
+   PASS  constrained  19 of 19 items passed, 339 s
+   PASS  exceptions   3 of 3 items passed, 349 s
+   PASS  sdc          23 of 23 items passed, 349 s
+   PASS  macros       11 of 11 items passed, 530 s
+   PASS  routing      6 of 6 items passed, 542 s
+   PASS  power        4 of 4 items passed, 556 s
+   PASS  gatesim      24 of 24 items passed, 642 s
+   PASS  ir           2 of 2 items passed, 670 s
+   PASS  lvs          11 of 11 items passed, 830 s
+   PASS  drc          3 of 3 items passed, 843 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  rtl          6 of 6 items passed, 971 s
+   PASS  mutants      2 of 2 items passed, 1036 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       19 of 19 items passed, 2090 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_window_cycles=31 bench_pixel_stall_cycles=0 synth_cells=24990 die_area_um2=3.5349e+06 core_area_um2=3.3399e+06 cell_area_um2=7.1466e+05 wire_length_um=2.8738e+06 power_mw=5.4186 period_ns=8.333 setup_slack_ns=0.85907 hold_slack_ns=0.077179 timed_endpoints=27320 exceptions=16 excepted_endpoints=104 max_delays_ns=8.333
+   SIGNOFF PASS pde: 31 passed; not applicable: frozen, rebuilt, levels
+
+
+The earlier release run (signoff-18)
+------------------------------------
 
 ``signoff run signoff/pde.toml --release -j 6 --out`` a folder of its own, on
 signoff-17's build in the clone, with the lock compared. The notes are left
 out here, but for the one on the extra DRC rules: a release of over 10,000
-cells leaves them out whatever the configuration asks, so signoff-16 and
-signoff-17 are the runs that hold them.
+cells leaves them out whatever the configuration asks, so signoff-16,
+signoff-17 and signoff-19 are the runs that hold them.
 
 .. code-block:: text
 

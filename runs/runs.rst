@@ -869,6 +869,28 @@ yet.
      - 35,604 placed
      - 0.715
      - 55.6%
+   * - signoff-19 (clean checkout, lock compared, extra DRC rules on)
+     - 77dcbcf
+     - sign-off
+     - +0.859
+     - 0
+     - +0.077 (fast)
+     - 0
+     - 0 (kit deck and extra rules)
+     - 35,604 placed
+     - 0.715
+     - 55.6%
+   * - signoff-20 (``--release`` on signoff-19's build)
+     - 77dcbcf
+     - release
+     - +0.859
+     - 0
+     - +0.077 (fast)
+     - 0
+     - 0 (kit deck; a release leaves the extra rules out)
+     - 35,604 placed
+     - 0.715
+     - 55.6%
 
 Rows cts-7 and grt-3 have propagated clocks, after repair at both corners,
 with placement and global-route parasitics. The global-route stage was still
@@ -949,10 +971,16 @@ net. eco-trial-1 is ``make eco-trial`` on a copy of signoff-16's final
 database (``runs/eco_trial.rst``). signoff-17 is ``make signoff`` at commit
 f417957, which routes the notched net again in the mend stage, continued in
 signoff-16's clone, and signoff-18 ``signoff run --release`` on its build with
-a report folder of its own; the three sign-off runs are recorded in
-``runs/release_1_2.rst``. The layout picture ``runs/pde_final.png`` is now
-signoff-17's, and ``runs/spare_cells.png`` is ``make spare-picture`` on the
-same database.
+a report folder of its own. signoff-19 is ``make signoff`` from a clean
+clone of the release commit 77dcbcf with an empty build folder; its final
+database is signoff-17's byte for byte. signoff-20 is ``signoff run
+--release`` on its build with a report folder of its own, and readback-19
+``make readback`` on its hand-off set. density-19 ran the kit's density deck
+(``run_drc.py --density_only``) on signoff-19's GDS: the block, which holds
+no fill, misses the minimum density of Activ and Metal1 to TopMetal1. The sign-off runs of release 1.2 are
+recorded in ``runs/release_1_2.rst``. The layout picture
+``runs/pde_final.png`` is signoff-17's and signoff-19's (the same file), and
+``runs/spare_cells.png`` is ``make spare-picture`` on the same database.
 
 The records below cover the runs that decided something.
 

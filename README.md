@@ -10,23 +10,19 @@ Detections leave as 64-bit records on a second AXI4-Stream, and every frame ends
 with a trailer. The block is one flat level on IHP SG13G2 at 120 MHz, with eight
 SRAM macros and about 30,000 placed standard cells.
 
-![Routed design of release 1.2 (signoff-17): seven rotated SRAM strips in a comb along the south edge, LUMA in the north-west, logic above the comb](runs/pde_final.png)
+![Routed design of release 1.2 (signoff-19): seven rotated SRAM strips in a comb along the south edge, LUMA in the north-west, logic above the comb](runs/pde_final.png)
 
 Release 1.2 is commit 77dcbcf. `make signoff` from a clean checkout of
-commit bb0b1fc, with an empty build folder, rebuilt every stage with the kit's
-extra DRC rules on and the lock compared (signoff-16); it ended in
-`SIGNOFF FAIL pde (not signed off): 28 passed; failed: drc, faults` on one
-Metal2 notch (`M2.b`) that the router's checker does not see and on a fault
-script that tied a pin to a spare cell's tie net. Commit f417957 routes that
-net again in the mend stage and keeps the fault off the spare ties, and
-`make signoff` continued in the same build folder rebuilt the mend stage and
-every stage after it: `SIGNOFF PASS pde: 30 passed; not applicable: frozen, rebuilt, levels, record` (signoff-17). `signoff run --release` on that
-build, with a report folder of its own, gave `SIGNOFF PASS pde: 31 passed; not applicable: frozen, rebuilt, levels` (signoff-18). Commit
-77dcbcf then fixed the clock power report, which had stopped on the spare
-flip-flops' clockless pins and made both `make signoff` runs end with status
-2 after their sign-off runs; it changes no input of the build. A clean
-checkout of the release commit with an empty build folder has not been
-built yet. The
+that commit, with an empty build folder, rebuilt every stage at 8 threads,
+ran the own checks and the sign-off run with the kit's extra DRC rules on and
+the lock compared, and renewed `runs/signoff.csv`:
+`SIGNOFF PASS pde: 30 passed; not applicable: frozen, rebuilt, levels, record` (signoff-19). `signoff run --release` on that build, with a
+report folder of its own, gave `SIGNOFF PASS pde: 31 passed; not applicable: frozen, rebuilt, levels` (signoff-20), and `make
+readback` on its hand-off set gave `READBACK PASS: 57 passed, 0 failed`. An earlier clean
+checkout, of commit bb0b1fc (signoff-16), had failed on one Metal2 notch
+(`M2.b`) that the router's checker does not see and on a fault script that
+tied a pin to a spare cell's tie net; commits f417957 and 77dcbcf fixed the
+mend stage, the fault script and the clock power report. The
 runs are recorded in `runs/release_1_2.rst`. Release 1.2 keeps the RTL,
 outline and clock architecture of release 1.1 (commit 823437e,
 `runs/release_1_1.rst`) and adds:
@@ -57,41 +53,40 @@ that stops the whole core clock tree while every unit is quiet.
 
 ## Targets and results
 
-Figures are from signoff-16, the clean-checkout `make signoff` of commit
-bb0b1fc, and from the own checks, timing, clock and cell count reports of the
-same run (signoff-17 rebuilt only the mend stage and those after it, and its
-figures are in the release record), at the slow corner with extracted parasitics unless a row says
+Figures are from signoff-19, the clean-checkout `make signoff` of commit
+77dcbcf, and from the own checks, timing, clock and cell count reports of the
+same run, at the slow corner with extracted parasitics unless a row says
 otherwise. Run records are in `runs/`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 120 MHz at the slow corner, 5% OCV, 250 ps setup uncertainty | WNS +0.859 ns, TNS 0 (functional); +6.116 ns (shift) | signoff-17 |
-| Hold | met at both corners, 50 ps uncertainty | WNS +0.077 ns at the fast corner | signoff-17 |
-| Clock tree | insertion delay 3.6 ns and skew 0.4 ns at the slow corner (specification, Clocking) | `clk_core` 3.14 to 3.48 ns, skew 0.34 ns | signoff-17, `make clocks` |
-| SRAM clock lead | about 1 ns ahead of the registers | 0.88 to 1.10 ns at the slow corner | signoff-17, `make clocks` |
-| Data transition | at most 1.20 ns (specification, Clocking) | worst 1.192 ns at the slow corner | signoff-17, `make data-slew` |
-| Full-load power | at most 5.9 mW of standard cells (specification, Clocking) | 5.340 mW, of which the clock network 2.847 mW | signoff-17, `make own-checks` |
-| Lane cycles a window position | at most 77 | 31 | signoff-16, bench workload |
-| Pixel stalls inside frames | 0 | 0 | signoff-16, bench workload |
-| Outline | die at most 3.54 mm2 (locked goal), 1.3:1 | die 2,143.68 x 1,648.98 um (3.535 mm2), 1.300:1 | signoff-16, `make own-checks` |
-| Utilization | 56% (cells and macros over the core) | 55.6% of a 3.340 mm2 core, spare cells 0.18 points of it | signoff-16, `make own-checks` |
-| Placed standard cells | about 30,000 | 31,188 after placement (30,756 without spare cells), 35,604 in the final database without fill (35,172 without spare cells) | signoff-16, `make cell-counts` |
-| Spare cells | about 1% to 2% of the logic cells | 336 (1.4% of 23,281) in 24 clusters, and 96 tie cells | signoff-16, `make cell-counts` |
-| Flops behind clock gates | at least 90% | 99.3% (6,050 of 6,091; spare flip-flops have no clock and are left out) | signoff-16, `make own-checks` |
-| Static IR drop | within 3% per rail | 0.041% (VSS), 0.059% (VDD) | signoff-16 |
-| Idle power | at most 15% of full load | 7.1% (0.380 of 5.340 mW) | signoff-17, `make own-checks` |
-| Power at quarter frame rate | at most 40% of full load | 36.7% (1.961 of 5.340 mW) | signoff-17, `make own-checks` |
-| Scan chains | 8, chain 0 on clk_pix, 1 to 7 within 10% | 230 and 837 to 838 flops, shift simulation passes on the final netlist | signoff-16, `make own-checks` |
-| Four-state reset check | no control output unknown after reset | passes on the RTL and the final netlist | signoff-16, `make own-checks` |
-| Routing layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5, nothing on TopMetal2 in the database or the GDS | signoff-16, `make own-checks` |
-| DRC | the kit's main and extra rules, no marker | signoff-16: one marker of the main deck (`M2.b`, a notch that the router does not see), none of the extra rules; signoff-17: no marker, the extra rules included (`drc` 1,756 s) | signoff-16 |
-| Coverage | 90% of lines and branches | 100% and 100% (1,419 lines, 762 branches) | signoff-16 |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | signoff-16 |
+| Core clock | 120 MHz at the slow corner, 5% OCV, 250 ps setup uncertainty | WNS +0.859 ns, TNS 0 (functional); +6.116 ns (shift) | signoff-19 |
+| Hold | met at both corners, 50 ps uncertainty | WNS +0.077 ns at the fast corner | signoff-19 |
+| Clock tree | insertion delay 3.6 ns and skew 0.4 ns at the slow corner (specification, Clocking) | `clk_core` 3.14 to 3.48 ns, skew 0.34 ns | signoff-19, `make clocks` |
+| SRAM clock lead | about 1 ns ahead of the registers | 0.88 to 1.10 ns at the slow corner | signoff-19, `make clocks` |
+| Data transition | at most 1.20 ns (specification, Clocking) | worst 1.192 ns at the slow corner | signoff-19, `make data-slew` |
+| Full-load power | at most 5.9 mW of standard cells (specification, Clocking) | 5.340 mW, of which the clock network 2.847 mW | signoff-19, `make own-checks` |
+| Lane cycles a window position | at most 77 | 31 | signoff-19, bench workload |
+| Pixel stalls inside frames | 0 | 0 | signoff-19, bench workload |
+| Outline | die at most 3.54 mm2 (locked goal), 1.3:1 | die 2,143.68 x 1,648.98 um (3.535 mm2), 1.300:1 | signoff-19, `make own-checks` |
+| Utilization | 56% (cells and macros over the core) | 55.6% of a 3.340 mm2 core, spare cells 0.18 points of it | signoff-19, `make own-checks` |
+| Placed standard cells | about 30,000 | 31,188 after placement (30,756 without spare cells), 35,604 in the final database without fill (35,172 without spare cells) | signoff-19, `make cell-counts` |
+| Spare cells | about 1% to 2% of the logic cells | 336 (1.4% of 23,281) in 24 clusters, and 96 tie cells | signoff-19, `make cell-counts` |
+| Flops behind clock gates | at least 90% | 99.3% (6,050 of 6,091; spare flip-flops have no clock and are left out) | signoff-19, `make own-checks` |
+| Static IR drop | within 3% per rail | 0.041% (VSS), 0.059% (VDD) | signoff-19 |
+| Idle power | at most 15% of full load | 7.1% (0.380 of 5.340 mW) | signoff-19, `make own-checks` |
+| Power at quarter frame rate | at most 40% of full load | 36.7% (1.961 of 5.340 mW) | signoff-19, `make own-checks` |
+| Scan chains | 8, chain 0 on clk_pix, 1 to 7 within 10% | 230 and 837 to 838 flops, shift simulation passes on the final netlist | signoff-19, `make own-checks` |
+| Four-state reset check | no control output unknown after reset | passes on the RTL and the final netlist | signoff-19, `make own-checks` |
+| Routing layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5, nothing on TopMetal2 in the database or the GDS | signoff-19, `make own-checks` |
+| DRC | the kit's main and extra rules, no marker | no marker of the main deck or of the extra rules (`drc` 1,814 s); signoff-16, the clean checkout of bb0b1fc, had one `M2.b` notch that the router does not see | signoff-19 |
+| Coverage | 90% of lines and branches | 100% and 100% (1,419 lines, 762 branches) | signoff-19 |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | signoff-19 |
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
 The SDC's 1.20 ns transition limit holds on clock paths too, under the
 sign-off command's own clock slew limit, so no clock-slew script is needed;
-`make clocks` reports the worst clock pin slew (0.174 ns at the slow corner, 0.106 ns at the typical corner, where the sign-off limit of 0.150 ns applies; signoff-17).
+`make clocks` reports the worst clock pin slew (0.174 ns at the slow corner, 0.106 ns at the typical corner, where the sign-off limit of 0.150 ns applies; signoff-19).
 The core clock stop check passes on the RTL and the final netlist (2 of the
 idle run's 93,357 core clock edges pass the stop). Four mutants of the stop's
 enables survive the testbench, which cannot see a clock inside the block, and
@@ -111,7 +106,7 @@ its case generator need Python 3 with NumPy.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: bench, coverage and mutants on the RTL, the flow through placement, the early sign-off run and the floorplan check |
-| `make signoff` | Builds everything from the RTL to GDS and the hand-off views, runs the own checks on the final database and the whole sign-off run with `--record`, and prints where each result is (173 minutes on 8 cores from a clean checkout with the extra DRC rules, signoff-16; not run in CI) |
+| `make signoff` | Builds everything from the RTL to GDS and the hand-off views, runs the own checks on the final database and the whole sign-off run with `--record`, and prints where each result is (165 minutes on 8 cores from a clean checkout with the extra DRC rules, signoff-19; not run in CI) |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `slew`, `mend`, `final` | One stage each, into `build/pde/`; a stage reruns when the content of its inputs changes |
 | `make views` | GDS, LEF, netlist, a resolved SDC for each mode, Liberty and SPEF at the slow and fast corners (one corner a session) in `build/pde/views/`; `make power-figures` adds the three power figures after `make own-checks` |
 | `make readback` | Reads the hand-off set back as a chip team would (links, pin labels, Liberty arcs against the block's own timing) |
