@@ -215,6 +215,17 @@ clock-power:
 	POWER_ODB=$(CLOCK_POWER_ODB) POWER_SPEF=$(CLOCK_POWER_SPEF) POWER_SAIF=$(CLOCK_POWER_SAIF) \
 	    $(OPENROAD) scripts/clock_power.tcl 2>&1 | grep -v "^\\[" | tee $(BUILD)/reports/clock_power.rpt
 
+# Clock cells above the clock gates, for each clock port
+.PHONY: clock-above-gates
+CLOCK_ABOVE_ODB ?= $(BUILD)/6_final.odb
+clock-above-gates:
+	@mkdir -p $(BUILD)/reports
+	@for port in clk_core clk_pix; do \
+	    CLOCK_ODB=$(CLOCK_ABOVE_ODB) CLOCK_PORT=$$port $(OPENROAD) scripts/clock_above_gates.tcl 2>&1 \
+	        | grep -v "^\\[" | tee $(BUILD)/reports/clock_above_gates_$$port.rpt | grep "^KIND\|^TOTAL\|^FAIL"; \
+	    grep -q "^TOTAL" $(BUILD)/reports/clock_above_gates_$$port.rpt || exit 1; \
+	done
+
 # Standard cells after each stage, by the step that added them
 STAGE_DATABASES = 3_place 4_cts 5_1_grt 5_2_route 5_3_eco 5_4_eco 5_5_slew 5_6_mend 6_final
 

@@ -239,6 +239,16 @@ Open items of release 1.2
   the tree from the tap to the coarse gates, draws 0.544 mW against 0.50
   (release 1.1: 0.489): 42 buffers and 47 balancing cells above the gates
   against 30 and 33. The other parts: 0.218, 0.319, 0.273 and 1.467 mW.
+  ``make clock-power`` counts the pixel clock's tree in this part, which
+  the part's reason does not name, and the growth is there: ``make
+  clock-above-gates`` on both final databases (clock-above-19: signoff-14's
+  and signoff-19's) finds 35 cells on the ``clk_pix``
+  tree against 12 (22 buffers, four of them antenna cells, and 13 balancing
+  cells, against 9 and 3), its 230 registers behind six register buffers
+  (``clock_registers_2`` to ``_7``) against one, and 1,681 um of net
+  half-perimeter against 1,185. The core clock's cells above the gates are 54
+  against 51. Why the pixel registers now span six register groups was not
+  traced.
 * A release run over 10,000 cells leaves the kit's extra DRC rules out
   whatever ``signoff/pde.toml`` asks, so signoff-16, signoff-17 and
   signoff-19 hold them, and the release runs signoff-18 and signoff-20 do

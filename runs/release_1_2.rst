@@ -335,6 +335,43 @@ on the final database (typical corner, propagated clocks, ``workload`` activity)
    sg13g2_dlygate4sd3_1         26      0.049
    sg13g2_slgcp_1              417      0.279
 
+The tree from the tap to the coarse gates draws 0.544 mW against its 0.50 mW
+part (release 1.1: 0.489). ``make clock-above-gates`` lists the cells that
+the clock power report counts there, for each clock port, on release 1.1's
+final database (signoff-14) and on release 1.2's (signoff-19), as
+clock-above-19. The report counts the whole ``clk_pix`` tree in this part:
+
+.. code-block:: text
+
+   release 1.1 (signoff-14)
+   KIND buffer      21 cells, driven nets' half-perimeter   7128.2 um
+   KIND balancing   30 cells, driven nets' half-perimeter   1035.7 um
+   KIND trunk        4 cells, driven nets' half-perimeter   1742.7 um
+   KIND sram        11 cells, driven nets' half-perimeter   4808.0 um
+   TOTAL 66 cells above the gates below clk_core
+   KIND buffer       9 cells, driven nets' half-perimeter   1159.7 um
+   KIND balancing    3 cells, driven nets' half-perimeter     24.5 um
+   KIND trunk        0 cells, driven nets' half-perimeter      0.0 um
+   KIND sram         0 cells, driven nets' half-perimeter      0.0 um
+   TOTAL 12 cells above the gates below clk_pix
+
+   release 1.2 (signoff-19)
+   KIND buffer      20 cells, driven nets' half-perimeter   7063.4 um
+   KIND balancing   34 cells, driven nets' half-perimeter   1065.0 um
+   KIND trunk        4 cells, driven nets' half-perimeter   1771.4 um
+   KIND sram        11 cells, driven nets' half-perimeter   4816.4 um
+   TOTAL 69 cells above the gates below clk_core
+   KIND buffer      22 cells, driven nets' half-perimeter   1569.2 um
+   KIND balancing   13 cells, driven nets' half-perimeter    111.7 um
+   KIND trunk        0 cells, driven nets' half-perimeter      0.0 um
+   KIND sram         0 cells, driven nets' half-perimeter      0.0 um
+   TOTAL 35 cells above the gates below clk_pix
+
+The core clock's part is nearly unchanged (54 buffer and balancing cells
+against 51); the pixel clock's tree grew from 12 cells to 35, its 230
+registers now behind six register buffers (``clock_registers_2`` to ``_7``)
+against one. The cause of that split was not traced.
+
 ``make cell-counts``, placed standard cells after each stage (fill cells not counted):
 
 .. list-table::

@@ -977,7 +977,10 @@ database is signoff-17's byte for byte. signoff-20 is ``signoff run
 --release`` on its build with a report folder of its own, and readback-19
 ``make readback`` on its hand-off set. density-19 ran the kit's density deck
 (``run_drc.py --density_only``) on signoff-19's GDS: the block, which holds
-no fill, misses the minimum density of Activ and Metal1 to TopMetal1. The sign-off runs of release 1.2 are
+no fill, misses the minimum density of Activ and Metal1 to TopMetal1.
+clock-above-19 is ``make clock-above-gates`` on signoff-14's and signoff-19's
+final databases: the clock power part from the tap to the gates grew with
+the pixel clock's tree (35 cells against 12). The sign-off runs of release 1.2 are
 recorded in ``runs/release_1_2.rst``. The layout picture
 ``runs/pde_final.png`` is signoff-17's and signoff-19's (the same file), and
 ``runs/spare_cells.png`` is ``make spare-picture`` on the same database.

@@ -113,6 +113,7 @@ its case generator need Python 3 with NumPy.
 | `make cell-counts` | Standard cells after each stage, by the step that added them |
 | `make timing`, `make clocks` | Timing of both modes at both corners, and clock insertion delay and skew at every corner, on the final database |
 | `make clock-power` | The clock network's power split by part, cell and level, on the final database with the `workload` run's activity (after `make own-checks`) |
+| `make clock-above-gates` | Each clock port's cells above the clock gates (all of `clk_pix`'s tree), by kind, with the half-perimeter of the nets that they drive; `CLOCK_ABOVE_ODB` picks another database |
 | `make data-slew` | The worst data transitions at the slow corner on the final database, against the SDC's 1.20 ns |
 | `make spare-picture` | A picture of the spare clusters on the final database (`build/pde/reports/spare_cells.png`) |
 | `make metal-eco METAL_ECO_CHANGE=... METAL_ECO_BUILD=...` | A metal-only fix from a change file on a copy of the final database, with timing, clocks and hand-off views in its own build folder (integration guide, Metal-only fixes) |
