@@ -247,8 +247,11 @@ Open items of release 1.2
   cells, against 9 and 3), its 230 registers behind six register buffers
   (``clock_registers_2`` to ``_7``) against one, and 1,681 um of net
   half-perimeter against 1,185. The core clock's cells above the gates are 54
-  against 51. Why the pixel registers now span six register groups was not
-  traced.
+  against 51. The six register buffers stand at about (351 to 370, 386) um and
+  (320 to 345, 843 to 877) um, 460 um apart, where release 1.1's one stood at
+  (329, 733) um; the spare clusters ch1_1 and ch1_2 (at (316, 423) and (316,
+  684) um) lie beside the lower group and near that spot. That the clusters pushed the pixel
+  registers apart is likely, and was not tested.
 * A release run over 10,000 cells leaves the kit's extra DRC rules out
   whatever ``signoff/pde.toml`` asks, so signoff-16, signoff-17 and
   signoff-19 hold them, and the release runs signoff-18 and signoff-20 do

@@ -370,7 +370,13 @@ clock-above-19. The report counts the whole ``clk_pix`` tree in this part:
 The core clock's part is nearly unchanged (54 buffer and balancing cells
 against 51); the pixel clock's tree grew from 12 cells to 35, its 230
 registers now behind six register buffers (``clock_registers_2`` to ``_7``)
-against one. The cause of that split was not traced.
+against one. A query of the register buffers' places (``clock_registers_*``)
+puts the pixel clock's six at about (351 to 370, 386) um and (320 to 345, 843
+to 877) um, 460 um apart, over the 400 um register region, where release
+1.1's one stood at (329, 733) um. The spare clusters ch1_1 and ch1_2, at
+(316, 423) and (316, 684) um, lie beside the lower group and near release 1.1's spot.
+That the clusters pushed the pixel registers apart is likely; it was not
+tested by a placement without them.
 
 ``make cell-counts``, placed standard cells after each stage (fill cells not counted):
 
