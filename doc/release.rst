@@ -244,14 +244,17 @@ Open items of release 1.2
   clock-above-gates`` on both final databases (clock-above-19: signoff-14's
   and signoff-19's) finds 35 cells on the ``clk_pix``
   tree against 12 (22 buffers, four of them antenna cells, and 13 balancing
-  cells, against 9 and 3), its 230 registers behind six register buffers
+  cells, against 9 and 3), 26 of its registers behind six register buffers
   (``clock_registers_2`` to ``_7``) against one, and 1,681 um of net
   half-perimeter against 1,185. The core clock's cells above the gates are 54
-  against 51. The six register buffers stand at about (351 to 370, 386) um and
-  (320 to 345, 843 to 877) um, 460 um apart, where release 1.1's one stood at
-  (329, 733) um; the spare clusters ch1_1 and ch1_2 (at (316, 423) and (316,
-  684) um) lie beside the lower group and near that spot. That the clusters pushed the pixel
-  registers apart is likely, and was not tested.
+  against 51. The pixel clock's register buffers drive 26 flip-flops: in release 1.1
+  one buffer held the pixel FIFO's 24 and the pixel reset synchronizer's 2,
+  at 262 to 372 um by 593 to 880 um; in release 1.2 the synchronizer's two
+  stand at y = 389 um, 450 um below the FIFO's (y 839 to 888 um), each behind
+  a buffer of its own, and the FIFO's 24 hang behind four buffers (1, 3, 7
+  and 13 flip-flops). The spare cells enter after global placement and
+  cannot explain the synchronizer's move; why it moved, and why the clock
+  stage split the FIFO's group, was not traced.
 * A release run over 10,000 cells leaves the kit's extra DRC rules out
   whatever ``signoff/pde.toml`` asks, so signoff-16, signoff-17 and
   signoff-19 hold them, and the release runs signoff-18 and signoff-20 do

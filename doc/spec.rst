@@ -781,8 +781,8 @@ clock-power`` at commit 77dcbcf) draws 2.823 mW: 0.218, 0.319, 0.544, 0.273
 and 1.467 mW, so the tree from the tap to the coarse gates is 0.044 mW over
 its part, with 42 buffers and 47 balancing cells above the gates against 30
 and 33 in release 1.1. The report counts the pixel clock's tree in this
-part, and the growth is there: 35 cells against 12, its registers behind six
-register buffers against one (``make clock-above-gates``, clock-above-19);
+part, and the growth is there: 35 cells against 12, and 26 of its registers
+behind six register buffers against one (``make clock-above-gates``, clock-above-19);
 the core clock's cells above the gates are 54 against 51. ``make
 clock-power`` prints this split for the final database.
 

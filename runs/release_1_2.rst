@@ -368,15 +368,17 @@ clock-above-19. The report counts the whole ``clk_pix`` tree in this part:
    TOTAL 35 cells above the gates below clk_pix
 
 The core clock's part is nearly unchanged (54 buffer and balancing cells
-against 51); the pixel clock's tree grew from 12 cells to 35, its 230
+against 51); the pixel clock's tree grew from 12 cells to 35, 26 of its
 registers now behind six register buffers (``clock_registers_2`` to ``_7``)
-against one. A query of the register buffers' places (``clock_registers_*``)
-puts the pixel clock's six at about (351 to 370, 386) um and (320 to 345, 843
-to 877) um, 460 um apart, over the 400 um register region, where release
-1.1's one stood at (329, 733) um. The spare clusters ch1_1 and ch1_2, at
-(316, 423) and (316, 684) um, lie beside the lower group and near release 1.1's spot.
-That the clusters pushed the pixel registers apart is likely; it was not
-tested by a placement without them.
+against one. Following each pixel register buffer down to its flip-flops
+(a query of the final databases): in release 1.1 one buffer held the pixel
+FIFO's 24 flip-flops and the pixel reset synchronizer's 2, at x 262 to 372 um
+and y 593 to 880 um; in release 1.2 the synchronizer's two stand at
+y = 389 um, each behind a buffer of its own, 450 um below the FIFO's (y 839
+to 888 um), whose 24 hang behind four buffers (1, 3, 7 and 13 flip-flops).
+The spare cells enter after global placement and cannot explain the
+synchronizer's move; why it moved, and why the clock stage split the FIFO's
+group, was not traced.
 
 ``make cell-counts``, placed standard cells after each stage (fill cells not counted):
 
