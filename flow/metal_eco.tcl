@@ -644,23 +644,35 @@ proc antenna_nets {report} {
     set channel [open $report]
     foreach line [split [read $channel] "\n"] {
         if {[regexp {^\s*Net:\s+(\S+)} $line -> name]} {
-            lappend names [string map {\\ ""} $name]
+            lappend names $name
         }
     }
     close $channel
     return [lsort -unique $names]
 }
+# The report escapes a bracket in a net's name as the database may or may
+# not: look the name up as written, then without the escapes
+proc net_by_report_name {name} {
+    set block [ord::get_db_block]
+    foreach candidate [list $name [string map {\\ ""} $name]] {
+        set net [$block findNet $candidate]
+        if {$net ne "NULL"} {
+            return $net
+        }
+    }
+    error "metal-only ECO: the antenna report names net $name, which the database does not hold"
+}
 set antenna_report [file join $reports metal_eco_antennas.rpt]
 set failing [antenna_nets $antenna_report]
 if {[llength $failing]} {
-    note "Antenna rule broken on: [join $failing {, }]; routing them again above Metal2 where their pins allow"
+    note "Antenna rule broken on: [join [lmap name $failing {string map {\\ ""} $name}] {, }]; routing them again above Metal2 where their pins allow"
     set_routing_layers -signal Metal3-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-    route_nets [lmap name $failing {$block findNet $name}]
+    route_nets [lmap name $failing {net_by_report_name $name}]
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
         -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     set failing [antenna_nets $antenna_report]
 }
-note "Antenna rule broken after the change: [expr {[llength $failing] ? [join $failing {, }] : {none}}]"
+note "Antenna rule broken after the change: [expr {[llength $failing] ? [join [lmap name $failing {string map {\\ ""} $name}] {, }] : {none}}]"
 # Every net with more than one pin must have wires
 proc unrouted_nets {} {
     set names {}
