@@ -29,8 +29,15 @@ two findings from reading release 1.1's hand-off set.
   (integration guide, Metal-only fixes). ``signoff/metal_eco.toml`` judges
   such a change with ``[frozen]`` (base layers, placement, ports, pins, pin
   order and outline kept) and ``equiv`` against the changed RTL's netlist.
-  The trial change (``make eco-trial``) proved the stage on release 1.2's
-  final database and is not part of the release (``runs/eco_trial.rst``).
+  The trial change (``make eco-trial``) is not part of the release
+  (``runs/eco_trial.rst``). On a copy of release 1.2's final database
+  (eco-trial-3, commit c44e574) every group that it runs passed, the kit's
+  DRC deck included: ``SIGNOFF PARTIAL metal_eco (not signed off): 21
+  passed``, with the bench and the other groups that do not apply to a
+  metal-only change not run; frozen found no change, and 445 nets were
+  rerouted. Its first run on that database (eco-trial-2) stopped on a fault
+  of the stage, a neighbour's antenna net named with escaped brackets, which
+  c44e574 fixes.
 * **A data transition limit.** Release 1.1's SDC set none, so the library's
   2.507 ns bound was the only one: 266 data pins were over 1.20 ns at the
   slow corner, the worst at 2.446 ns, and the worst setup path crossed a
@@ -268,8 +275,10 @@ Open items of release 1.2
 * The metal-only ECO stage mends an antenna on a changed net only by
   routing it again above Metal2; a net that still breaks the rule is
   reported, not repaired. The router also reroutes neighbours of the
-  changed nets (657 nets in a two-net test on release 1.1, 548 in the
-  trial), which stays inside the metal masks.
+  changed nets (657 nets in a two-net test on release 1.1, 548 in
+  eco-trial-1 and 445 in eco-trial-3), which stays inside the metal masks,
+  and may leave a neighbour over an antenna ratio, which the stage then
+  routes again (``dctacc_rdata[15]`` in eco-trial-3).
 * Six mutants survive the testbench, as in releases 1.0 and 1.1.
 * The block holds no fill, and the sign-off command does not check density.
   The kit's density deck on signoff-19's GDS (density-19, ``run_drc.py

@@ -1,8 +1,9 @@
 Trial of the metal-only ECO stage
 =================================
 
-The trial tests the metal-only ECO stage on release 1.2's final database. It
-is a test input, not part of the release: the release's RTL, databases and
+The trial tests the metal-only ECO stage on release 1.2's final database
+(eco-trial-3, at the end of this record; eco-trial-1 ran on the database
+of signoff-16, before the release's mend stage fix). It is a test input, not part of the release: the release's RTL, databases and
 hand-off set do not hold it.
 
 The change
@@ -267,3 +268,111 @@ the trial and fixed before eco-trial-1: the spare tie nets were made
 ``dont_touch`` again before routing (7ff30e1), and the new nets were made
 before the incremental global route began, so that it left them without
 wires (ca8c47e).
+
+Trial on the release's final database (eco-trial-3)
+---------------------------------------------------
+
+eco-trial-1 ran on signoff-16's database, which the mend stage of the
+release later changed. The trial was therefore run again, as ``make
+eco-trial`` on a copy of signoff-19's final database (the release's, byte
+for byte signoff-17's), in a clone of its own.
+
+The first attempt, eco-trial-2 at commit 77dcbcf, stopped in the stage: the
+router, rerouting neighbours of the changed nets, left net
+``dctacc_rdata[15]`` (not part of the change) over an antenna ratio by
+OpenROAD's check, and the stage, mending it, stripped the escapes from the
+report's name, found no such net and stopped on ``invalid command name
+"NULL"``. Commit c44e574 looks the name up as written, then unescaped, and
+stops with the name if the database holds neither. eco-trial-3 is ``make
+eco-trial`` at c44e574 on the same database. The stage's report differs
+from eco-trial-1's only in these lines:
+
+.. code-block:: text
+
+   Antenna rule broken on: dctacc_rdata[15]; routing them again above Metal2 where their pins allow
+   Antenna rule broken after the change: none
+   Wire of the changed nets on Metal2: 811.7 um before, 714.3 um after, -97.4 um
+   Wire of the changed nets on Metal3: 639.8 um before, 1068.0 um after, +428.2 um
+   Wire of the changed nets on Metal4: 0.0 um before, 705.9 um after, +705.9 um
+   Wire of the changed nets on Metal5: 0.0 um before, 48.5 um after, +48.5 um
+
+and the same seven spares at the same distances. ``make timing`` and ``make
+clocks`` before (signoff-19) and after (eco-trial-3), in ns:
+
+.. code-block:: text
+
+   func slow    setup +0.859 -> +0.859   hold +0.182 -> +0.183
+   func fast    setup +3.147 -> +3.122   hold +0.077 -> +0.078
+   shift slow   setup +6.116 -> +6.116   hold +0.182 -> +0.183
+   shift fast   setup +7.517 -> +7.517   hold +0.077 -> +0.078
+   clk_core slow  3.136 to 3.475, skew 0.339 -> 3.138 to 3.477, skew 0.339
+   clk_core typ   1.958 to 2.159, skew 0.201 -> 1.962 to 2.160, skew 0.199
+   clk_core fast  1.289 to 1.438, skew 0.149 -> 1.291 to 1.439, skew 0.148
+
+All TNS are 0. The sign-off run, as eco-trial-1's, every verdict line and
+note as printed:
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed, 13 s
+   PASS  antenna      1 of 1 items passed, 40 s
+   PASS  placement    3 of 3 items passed, 54 s
+   PASS  parasitics   3 of 3 items passed, 62 s
+   PASS  electrical   19 of 19 items passed, 64 s
+           note: antenna diodes count as capacitance, and not as fanout
+   PASS  corners      12 of 12 items passed, 66 s
+           note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+   PASS  slack        36 of 36 items passed, 67 s
+   PASS  grid         7 of 7 items passed, 73 s
+   PASS  equiv        6 of 6 items passed, 100 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   PASS  constrained  19 of 19 items passed, 101 s
+           note: timed by set_max_delay alone, with no port budget: rst_core_n, rst_pix_n
+   PASS  clocks       16 of 16 items passed, 102 s
+   PASS  sdc          23 of 23 items passed, 102 s
+   PASS  exceptions   3 of 3 items passed, 105 s
+   PASS  macros       11 of 11 items passed, 110 s
+   PASS  frozen       6 of 6 items passed, 157 s
+   PASS  power        4 of 4 items passed, 301 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  ir           2 of 2 items passed, 384 s
+           note: static, with ideal supplies: VSS over its 41 pin shapes on TopMetal1; VDD over its 44 pin shapes on TopMetal1
+   PASS  routing      6 of 6 items passed, 395 s
+           note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  rtl          6 of 6 items passed, 501 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   PASS  lvs          11 of 11 items passed, 589 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+   PASS  drc          3 of 3 items passed, 1581 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL metal_eco (not signed off): 21 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, crossings, rebuilt, levels, goals, faults, record
+
+``[frozen]``'s items and figures from the run's ``report.json``:
+
+.. code-block:: text
+
+   pass  base_layers: 0 changes
+   pass  placement: 0 changes
+   pass  ports: 0 changes
+   pass  pins: 0 changes
+   pass  pin_order: 0 changes
+   pass  outline: 0 changes
+   cells_added = 0
+   cells_removed = 0
+   cells_resized = 0
+   cells_moved = 0
+   nets_rerouted = 445
+
+Every check that the trial asked for passed, ``drc`` with the kit's deck
+included. The verdict is PARTIAL, not PASS, because the trial runs only the
+groups that judge a metal-only change; the bench, coverage and mutants do not
+apply to a change that the reference model does not hold, and the other
+groups that were not run (lock, design, size, gatesim, crossings, rebuilt,
+levels, goals, faults, record) were not asked for. The router rerouted 445
+nets (eco-trial-1: 548); ``frozen`` found no change to the base layers, the
+placement, the pins or the outline, and no cell was added, moved, resized or
+removed. eco-trial-3 took 2,942 s at 8 threads (make's start to its end).

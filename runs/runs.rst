@@ -891,6 +891,17 @@ yet.
      - 35,604 placed
      - 0.715
      - 55.6%
+   * - eco-trial-3 (the trial change on a copy of signoff-19's final database)
+     - c44e574
+     - metal-only ECO
+     - +0.859
+     - 0
+     - +0.078 (fast)
+     - 0
+     - 0 (kit deck)
+     - 35,604 placed
+     - 0.715
+     - 55.6%
 
 Rows cts-7 and grt-3 have propagated clocks, after repair at both corners,
 with placement and global-route parasitics. The global-route stage was still
@@ -978,7 +989,10 @@ database is signoff-17's byte for byte. signoff-20 is ``signoff run
 ``make readback`` on its hand-off set. density-19 ran the kit's density deck
 (``run_drc.py --density_only``) on signoff-19's GDS: the block, which holds
 no fill, misses the minimum density of Activ and Metal1 to TopMetal1.
-clock-above-19 is ``make clock-above-gates`` on signoff-14's and signoff-19's
+eco-trial-3 is ``make eco-trial`` at commit c44e574 on a copy of
+signoff-19's final database: every group that it runs passed, the kit's DRC
+deck included (``runs/eco_trial.rst``); eco-trial-2, the same at 77dcbcf,
+stopped on a fault of the stage that c44e574 fixes. clock-above-19 is ``make clock-above-gates`` on signoff-14's and signoff-19's
 final databases: the clock power part from the tap to the gates grew with
 the pixel clock's tree (35 cells against 12). The sign-off runs of release 1.2 are
 recorded in ``runs/release_1_2.rst``. The layout picture
