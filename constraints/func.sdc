@@ -75,6 +75,11 @@ if {[info exists ::test_controls_free] && $::test_controls_free} {
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_core_n rst_pix_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_pix_n}]
 
+# The core reset also clears pix_tready and accepted in pix_fifo at once. Its
+# release reaches them asynchronously to clk_pix and is harmless, because
+# u_core_released holds their D low for two more clk_pix edges. The crossing
+# bound below gives that recovery path its limit.
+
 # Clock domain crossings
 # clk_core and clk_pix are asynchronous and meet only in pix_fifo and the
 # synchronizers. Bound every crossing to one core period so that the Gray

@@ -76,6 +76,14 @@ module channel_unit (
   logic [2:0]  width_code;
   logic [7:0]  last_cell;
   logic [6:0]  last_group;
+  logic [63:0] next_gain;
+  logic [15:0] next_frame_no;
+  logic [15:0] next_threshold;
+  logic        next_record_all;
+  logic        next_model_valid;
+  logic        start_pending;
+  logic        ending;
+  logic        start_load;
 
   // Pixel engine
   logic [9:0]  x;
@@ -97,7 +105,7 @@ module channel_unit (
   logic        take_pixel;
   logic        take_end;
   logic        advance;
-  logic        unit_idle;
+  logic        open_ok;
 
   // Gradient pipeline
   logic        valid1;
@@ -168,6 +176,9 @@ module channel_unit (
   logic        cell_done;
   logic [2:0]  last_step;
   logic [8:0]  flush_word;
+  logic [7:0]  flush_last;
+  logic        flush_open;
+  logic        job_ok;
 
   // Emission engine
   logic [2:0]  emit_state;
@@ -211,7 +222,8 @@ module channel_unit (
 
   // Gate the unit's clock a cycle ahead
   assign busy = valid1 | valid2 | valid3 | job_valid | (cell_state != CELL_IDLE) | emit_valid
-              | emit_pending | (emit_state != EMIT_IDLE) | cell_valid | row2_read | (row1_return != 3'd0);
+              | emit_pending | (emit_state != EMIT_IDLE) | cell_valid | row2_read | (row1_return != 3'd0)
+              | start_pending | ending;
 
   // Keep the gate open in reset. A reset that is low from power-up has no falling
   // edge, so the flops behind the gate see it only on clock edges.
@@ -235,11 +247,14 @@ module channel_unit (
   assign last_cell = {width_code, 5'd0} - 8'd1;
   assign last_group = {width_code, 4'd0} - 7'd1;
 
-  // Accept a pixel, a first pixel only when the previous frame has drained
-  assign unit_idle = ~busy;
+  // Accept a first pixel once the previous frame's pixels are through the pipeline.
+  // Its cell row flush and end record overlap the new frame's first lines, so a frame
+  // end waits instead until the previous end record has left and the start is out.
+  assign open_ok = ~valid1 & ~valid2 & ~valid3 & ~job_valid & ~start_pending;
   assign advance = ~(valid3 & last3 & job_valid);
-  assign take_pixel = active & px_valid & ~px_kind & advance & (~px_sof | unit_idle);
-  assign take_end = active & px_valid & px_kind & ~valid1 & ~valid2 & ~valid3 & ~job_valid;
+  assign take_pixel = active & px_valid & ~px_kind & advance & (~px_sof | open_ok);
+  assign take_end = active & px_valid & px_kind & ~valid1 & ~valid2 & ~valid3 & ~job_valid
+                  & ~ending & ~start_pending;
   assign px_ready = take_pixel | take_end;
 
   // Pick the neighbours of pixel x from the line words
@@ -439,24 +454,51 @@ module channel_unit (
   assign end_cells = x[9:2];
   assign end_flush = (y[1:0] == 2'd0) & (y[8:2] != 7'd0);
 
+  // Hold the new frame's context until its start record goes out
   always_ff @(posedge gated_clk) begin
     if (take_pixel & px_sof) begin
-      gain <= px_gain;
       width_code <= px_width_code;
-      cell_frame_no <= px_frame_no;
-      cell_threshold <= px_threshold;
-      cell_record_all <= px_record_all;
-      cell_model_valid <= px_model_valid;
+      next_gain <= px_gain;
+      next_frame_no <= px_frame_no;
+      next_threshold <= px_threshold;
+      next_record_all <= px_record_all;
+      next_model_valid <= px_model_valid;
+    end
+    if (start_load) begin
+      gain <= next_gain;
+      cell_width_code <= width_code;
+      cell_frame_no <= next_frame_no;
+      cell_threshold <= next_threshold;
+      cell_record_all <= next_record_all;
+      cell_model_valid <= next_model_valid;
     end
     if (take_end) begin
       n0 <= y[8:2];
       flags <= px_flags;
       flush_needed <= end_flush;
       flush_row <= y[8:2] - 7'd1;
+      flush_last <= last_cell;
     end
   end
 
-  assign cell_width_code = width_code;
+  // Track the start record and the previous frame's end record
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_pending <= 1'b0;
+      ending <= 1'b0;
+    end else begin
+      if (take_pixel & px_sof) begin
+        start_pending <= 1'b1;
+      end else if (start_load) begin
+        start_pending <= 1'b0;
+      end
+      if (take_end) begin
+        ending <= 1'b1;
+      end else if (cell_valid & cell_ready & (cell_kind == KIND_END)) begin
+        ending <= 1'b0;
+      end
+    end
+  end
   assign cell_flags = flags;
   assign cell_n0 = n0;
   assign cell_n1 = n0[6:1];
@@ -484,6 +526,10 @@ module channel_unit (
   assign emit_free = ~emit_valid & ~emit_pending;
   assign last_step = job_line0 ? 3'd2 : ((job_y[1:0] == 2'd3) ? 3'd4 : 3'd5);
   assign cell_done = (cell_state == CELL_SUM) & (step == last_step);
+
+  // Let a new frame's cell write a slot only after the flush has read it, and let
+  // its first emitting cell wait for its start record
+  assign job_ok = (~job_emit | (emit_free & ~start_pending)) & (~flush_open | (job_i < flush_i));
 
   // Drive the cell engine's accesses, which have the port first
   always_comb begin
@@ -571,6 +617,7 @@ module channel_unit (
       cell_state <= CELL_IDLE;
       step <= '0;
       value_return <= '0;
+      flush_open <= 1'b0;
     end else begin
       value_return <= {value_return[1:0], value_read};
       case (cell_state)
@@ -578,19 +625,24 @@ module channel_unit (
           step <= '0;
           if (job_valid & job_end) begin
             cell_state <= flush_needed ? CELL_FLUSH : CELL_MARK;
-          end else if (job_valid & (~job_emit | emit_free)) begin
+            flush_open <= flush_needed;
+          end else if (job_valid & job_ok) begin
             cell_state <= CELL_SUM;
           end
         end
         CELL_SUM: begin
           step <= step + 3'd1;
           if (cell_done) begin
-            cell_state <= CELL_IDLE;
+            cell_state <= flush_open ? CELL_FLUSH : CELL_IDLE;
           end
         end
         CELL_FLUSH: begin
-          if (emit_free & (flush_i == last_cell)) begin
+          step <= '0;
+          if (emit_free & (flush_i == flush_last)) begin
             cell_state <= CELL_MARK;
+            flush_open <= 1'b0;
+          end else if (job_valid & ~job_end & job_ok) begin
+            cell_state <= CELL_SUM;
           end
         end
         default: begin
@@ -774,6 +826,8 @@ module channel_unit (
   end
 
   // Load the output register
+  assign start_load = out_load & (out_kind == KIND_START);
+
   always_comb begin
     out_load = 1'b0;
     out_kind = KIND_CELL;
@@ -782,7 +836,7 @@ module channel_unit (
     out_y = emit_row;
     out_data = emit_value;
     if (~cell_valid | cell_ready) begin
-      if (take_pixel & px_sof) begin
+      if (start_pending & ~ending) begin
         out_load = 1'b1;
         out_kind = KIND_START;
       end else if (emit_state == EMIT_BASE) begin

@@ -27,6 +27,7 @@ module pix_fifo (
   logic [11:0] entries [16];
 
   // Pixel side
+  logic        port_clear_n;
   logic        accepted;
   logic [11:0] input_beat;
   logic [4:0]  write_count;
@@ -82,9 +83,14 @@ module pix_fifo (
     );
   end
 
+  // Close the port at once in either reset. The core reset's release still comes
+  // through u_core_released, which holds both flops low for two more edges, so the
+  // release edge of rst_core_n never changes them.
+  assign port_clear_n = rst_pix_n & rst_core_n;
+
   // Register the west pins
-  always_ff @(posedge clk_pix or negedge rst_pix_n) begin
-    if (!rst_pix_n) begin
+  always_ff @(posedge clk_pix or negedge port_clear_n) begin
+    if (!port_clear_n) begin
       accepted <= 1'b0;
     end else begin
       accepted <= pix_tvalid & pix_tready & core_released;
@@ -114,16 +120,21 @@ module pix_fifo (
       write_count <= '0;
       write_gray <= '0;
       write_open <= 1'b0;
-      pix_tready <= 1'b0;
     end else if (!core_released) begin
       write_count <= '0;
       write_gray <= '0;
       write_open <= 1'b0;
-      pix_tready <= 1'b0;
     end else begin
       write_count <= write_count_next;
       write_gray <= write_count_next ^ (write_count_next >> 1);
       write_open <= write_open_next;
+    end
+  end
+
+  always_ff @(posedge clk_pix or negedge port_clear_n) begin
+    if (!port_clear_n) begin
+      pix_tready <= 1'b0;
+    end else begin
       pix_tready <= ready_next;
     end
   end

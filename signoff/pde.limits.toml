@@ -56,6 +56,12 @@ load_ff = 20
 figure = "bench_window_cycles"
 max = 77
 
+# Pixel stalls inside frames at VGA 60 frames/s, from a run whose cascade
+# loads the lanes at the rate budget through the release of all three octaves
+[[goal]]
+figure = "bench_pixel_stall_cycles"
+max = 0
+
 # Outline at the frozen RTL: cells and macros at 56% of the core, die 1.3:1
 # (0.731 mm2 of cells and 1.144 mm2 of macros give a 3.348 mm2 core and a
 # die of about 2,144 x 1,649 um with 25 um margins)

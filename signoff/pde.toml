@@ -96,7 +96,7 @@ reason = "core reset port, asserted asynchronously and released through reset_sy
 scheme = "reset"
 modes = ["func"]
 from = ["u_core_reset.u_release.q_reg", "u_pix_reset.u_release.q_reg"]
-reason = "each side's reset reaches the other side of pix_fifo through a two-flop synchronizer, so it asserts and releases on that side's clock edges"
+reason = "each side's reset reaches the other side of pix_fifo through a two-flop synchronizer, so it releases on that side's clock edges. The core reset also clears pix_tready and accepted at once, and their release waits for the synchronizer"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
