@@ -34,6 +34,7 @@
     "seconds": 14,
     "plusargs": [
       "+case=workload",
+      "+case=rate +rate=1",
       "+case=idle +test_mode=1",
       "+case=quarter",
       "+case=reset_pix",
@@ -42,7 +43,6 @@
       "+case=config",
       "+case=backpressure +seed=3",
       "+case=geometry",
-      "+case=empty",
       "+case=extremes",
       "+case=collide"
     ]

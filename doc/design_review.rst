@@ -21,11 +21,14 @@ that covers it.
        pixel side keeps accepting, so consumed entries are replayed after
        release. ``rst_pix_n`` alone does the same the other way round.
      - high
-     - Either reset clears both sides of ``pix_fifo``. ``pix_tready`` stays low
-       until both sides are released and the pointers agree. The decoder
-       discards beats until the next beat with TUSER.
+     - Either reset clears both sides of ``pix_fifo``, and either one clears
+       ``pix_tready`` at once. ``pix_tready`` stays low until both sides are
+       released and the pointers agree. The decoder discards beats until the
+       next beat with TUSER.
      - ``reset_pix``, ``reset_core``, ``reset_both`` (with ``+sweep``): no beat
-       accepted in reset, none replayed, a beat in the first cycle after release
+       accepted in reset, none replayed, a beat in the first cycle after release.
+       ``reset_core`` also asserts ``rst_core_n`` alone at six phases of
+       ``clk_pix`` with a beat offered in every cycle
    * - DR2
      - A model packet right after a frame's last line rewrites the tree table
        while about 1,714 positions of that frame are still undecided. A register
@@ -48,10 +51,14 @@ that covers it.
      - The three-row ring gives the lanes no slack. At 95 cycles a position the
        stream stalls about 17,000 cycles every block row.
      - high
-     - The lane target is 77 cycles a position, derived from the block-row
-       period in the specification's rate budget.
-     - ``workload``: ``FIGURE window_cycles`` (goal at most 77) and
-       ``FIGURE pixel_stall_cycles`` (zero)
+     - The lane target is 76 cycles a position, derived in the specification's
+       rate budget from the peak after block row 11, when all three octaves
+       release together. Its 3,143 positions must be decided in the two
+       block-row periods less 612 ``clk_pix`` cycles before block row 13 needs
+       block row 10's slot.
+     - ``rate``: a 640x480 frame at the line timing with every window rejected
+       after 61 trees, ``FIGURE pixel_stall_cycles`` (zero). ``workload``:
+       ``FIGURE window_cycles`` (goal at most 76)
    * - DR5
      - Eight rotated SRAMs in one south row need 1,988 um, more than a 56% core
        at 1.3:1 is wide.
@@ -73,7 +80,7 @@ that covers it.
      - medium
      - Every frame ends with exactly one trailer that carries ``det_tlast``.
        Detection records never do.
-     - ``empty``, and the one-trailer check on every run
+     - ``geometry``, and the one-trailer check on every run
    * - DR8
      - The five column sums of a block need more than one 64-bit word, and the
        PSUM estimate was too small.
@@ -118,8 +125,12 @@ that covers it.
        the next frame.
      - medium
      - A frame that ends early keeps its complete cell rows, and its partial
-       block rows are closed. No padding is inserted.
-     - ``geometry`` (early TUSER, then a frame that must match)
+       block rows are closed. No padding is inserted. The next frame's first
+       line is taken while the last cell row of the frame before is still
+       passed on.
+     - ``geometry`` (early TUSER, then a frame that must match). ``config``
+       fails on any wait inside a frame after an early end and after frames
+       back to back
    * - R5
      - ``band_fetch`` uses every cycle of the single-port COEF memories, leaving
        none for the compressor's writes.

@@ -171,9 +171,8 @@ periods (334 ns) with both clocks running. You may apply either reset alone.
        and a complete model are kept.
    * - ``rst_core_n``
      - Every core register clears, so the model becomes invalid and the frame in
-       flight is lost with its records. ``pix_tready`` falls two or three
-       ``clk_pix`` edges later, and beats accepted before then are dropped. The
-       next trailer carries the core-reset flag (bit 7), and frame numbers start
+       flight is lost with its records. ``pix_tready`` falls at once, so no
+       beat is accepted while ``rst_core_n`` is low. The next trailer carries the core-reset flag (bit 7), and frame numbers start
        again at 0.
    * - Both
      - As ``rst_core_n`` alone, and the frame in flight is lost without a trailer.

@@ -112,7 +112,10 @@ Packets
 -------
 
 Each packet starts with a beat that has TUSER set and ends with a beat that has
-TLAST set. All its beats carry the same TDEST.
+TLAST set. All its beats carry the same TDEST. A configuration packet's beats may
+be interleaved with a frame's pixel beats. Inside an open configuration packet, a
+beat without TUSER for another configuration TDEST is dropped (flag 3), and the
+packet stays open.
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +142,7 @@ TLAST set. All its beats carry the same TDEST.
      - Model
      - 12,288
      - Tree ``k`` byte ``m`` (bits ``8m+7:8m`` of its 192-bit word) is beat
-       ``24k + m``.
+       ``24k + m``. Bits 191:190 are ignored.
 
 Registers
 ---------
@@ -157,7 +160,7 @@ is ignored. Each frame uses the values held at its first beat.
      - Description
    * - 0x00
      - ``CONTROL``
-     - 0: ``RECORD_ALL``
+     - 0: ``RECORD_ALL``, 7:1 ignored
      - 0x00
      - 1 sends a record for every window decided, 0 only for detections
    * - 0x01
@@ -215,11 +218,13 @@ Records
    * - 31:16
      - Detection records sent for the frame
    * - 15:0
-     - Frame number, counted from 0 after a core reset
+     - Frame number modulo 65,536, counted from 0 after a core reset
 
 The busy-cycle field depends on timing and is not part of the reference model's
-result. The testbench divides its sum by the window positions decided to print
-``FIGURE window_cycles``.
+result. A group holds the lane array for 12 core cycles plus seven for each tree
+of its deepest window, and one more for each cycle in which a compressor write
+holds back a COEF read for those trees. The testbench divides its sum by the
+window positions decided to print ``FIGURE window_cycles``.
 
 .. list-table:: Error flags
    :header-rows: 1
@@ -231,7 +236,7 @@ result. The testbench divides its sum by the window positions decided to print
    * - 1
      - A line had more than ``W`` pixels, which were dropped
    * - 2
-     - The frame ended early, by a beat with TUSER or by ``rst_pix_n``
+     - The frame ended early, by a TDEST 0 beat with TUSER or by ``rst_pix_n``
    * - 3
      - TDEST 0 beats without TUSER arrived outside a frame and were dropped, or
        beats outside any packet were dropped, also while waiting for TUSER after

@@ -255,12 +255,14 @@ through the compressor, the scheduler and the lanes. A write after that beat nev
 changes the frame in flight.
 
 A line ends with TLAST. A line that ends before ``W`` beats is padded with zero
-pixels, and beats after the ``W``-th are dropped until TLAST. A frame is complete
-after ``H`` lines. Its last partial block rows at octaves 1 and 2 are closed, and
-later TDEST 0 beats without TUSER are dropped.
+pixels. The padding holds the front end for two core cycles or more a pixel, so
+the next line can wait. Beats after the ``W``-th are dropped until TLAST. A frame
+is complete after ``H`` lines. Its last partial block rows at octaves 1 and 2 are
+closed, and later TDEST 0 beats without TUSER are dropped.
 
-A frame ends early when a beat with TUSER arrives before its ``H``-th line, or when
-``rst_pix_n`` is asserted. The frame then keeps its complete lines, ``N0`` is the
+A frame ends early when a TDEST 0 beat with TUSER arrives before its ``H``-th line,
+or when ``rst_pix_n`` is asserted. The frame then keeps its complete lines (a line
+is complete once it has ``W`` pixels, even before its TLAST), ``N0`` is the
 number of complete cell rows (``lines >> 2``), a partial line or cell row is
 discarded, and the last block row of each octave is closed as at a normal end.
 Its windows are decided and its trailer is sent as usual, with the short-frame
@@ -279,19 +281,21 @@ register write takes effect at its data byte, so a register packet cut short kee
 the writes before the cut. A frame-size packet that is not four beats long or names a
 size that is not allowed is dropped and flagged. A model packet waits, with
 ``pix_tready`` low, until every earlier frame has been fully decided and its
-trailer sent, which can be about 1.5 ms after the last line at VGA. A model packet
-that starts inside a frame is dropped and flagged in that frame's trailer. The
-model-valid bit is cleared by a core reset and at the first beat of a model
-packet, and set again only by a packet of exactly 12,288 beats. A model packet
-that starts inside a frame writes nothing, and the beats up to its TLAST are
-dropped.
+trailer is in the output buffer, which can be about 1.5 ms after the last line at
+VGA. A model packet that starts inside a frame is dropped and flagged in that
+frame's trailer. The model-valid bit is cleared by a core reset and at the first
+beat of a model packet that starts between frames, and set again only by a
+packet of exactly 12,288 beats. A model packet that starts inside a frame writes
+nothing, leaves the bit as it is, and the beats up to its
+TLAST are dropped.
 
 Error flags
 ~~~~~~~~~~~
 
 A flag raised between a frame's first beat and its end goes into that frame's
-trailer. A flag raised between frames goes into the next frame's trailer. The
-flags are listed in the interface document.
+trailer. A flag raised between frames goes into the next frame's trailer. A
+frame-size packet cut by the beat that ends a frame early is flagged in that
+frame's trailer. The flags are listed in the interface document.
 
 Resets
 ------
@@ -312,11 +316,13 @@ pointer clear on both sides of ``pix_fifo``.
      - ``pix_tready`` falls at once (asynchronously), the write pointer clears.
      - Two or three ``clk_core`` edges later the FIFO's read side clears on a clock
        edge. A frame in flight ends early (short-frame flag), a model packet in
-       flight leaves the model invalid, and the decoder discards beats until the
-       next beat with TUSER. Records of earlier frames still leave.
+       flight leaves the model invalid, a frame-size packet in flight is dropped
+       without flag 5, and the decoder discards beats until the next beat with
+       TUSER. Records of earlier frames still leave.
    * - ``rst_core_n`` alone
-     - Two or three ``clk_pix`` edges later ``pix_tready`` falls on a clock edge
-       and the write pointer clears. Beats accepted in those cycles are dropped.
+     - ``pix_tready`` falls at once (asynchronously), so no beat is accepted
+       while ``rst_core_n`` is low. Two or three ``clk_pix`` edges later the write
+       pointer clears.
      - Every core register clears at once, the model becomes invalid, the frame
        in flight and its records are lost, and the next trailer carries the
        core-reset flag. The frame number starts again at 0.
@@ -390,8 +396,8 @@ for the 256x64, so nothing else fits in that cycle.
 
 The tree word holds node ``n`` (0 to 6) at bits ``18n+17:18n`` (feature index in
 the upper 10 bits, threshold in the lower 8) and leaf ``m`` (0 to 7) at bits
-``126+8m+7:126+8m``. Bits 191:190 are zero. A_DLY is tied high and the BIST port
-is tied off.
+``126+8m+7:126+8m``. Bits 191:190 are stored as sent and ignored. A_DLY is tied
+high and the BIST port is tied off.
 
 COEF0 and COEF1 are single-port. When the compressor writes a set in a cycle in
 which ``band_fetch`` reads the same macro, the write wins, ``band_fetch`` repeats
@@ -407,15 +413,82 @@ active pixels, and ``clk_core`` runs at five times ``clk_pix``. The front end
 accepts one pixel every four core cycles or faster, so the pixel stream never
 waits for it.
 
-The three-slot ring sets the lanes' budget. Octave-0 window rows ``8k-15`` to
-``8k-9`` need block rows ``k-2`` to ``k``, and block row ``k+1`` reuses block row
-``k-2``'s slot, so those rows must be decided within one block-row period:
+The three-slot ring sets the lanes' budget. Octave-0 block row ``k+1`` reuses the
+slot of block row ``k-2``, which is freed once window row ``8k-9`` has been
+decided. Block row ``k`` releases that row 8 ``clk_pix`` cycles after the last
+pixel of line ``32k+32``, and block row ``k+1`` needs the slot for its first set
+at pixel 36 of line ``32k+64``. The ring's slack is therefore one block-row period
+less 612 ``clk_pix`` cycles. Rows are decided in release order, so every position
+released ahead of row ``8k-9`` must be decided by then too, or the compressor holds
+the stream. The rings of octaves 1 and 2 have two and four periods of slack. At
+VGA the octave-0 block rows release these positions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Octave-0 block row ``k``
+     - Octave 0
+     - Octave 1
+     - Octave 2
+     - In all
+   * - 1
+     - 153
+     - 0
+     -
+     - 153
+   * - 2, 4, 6, 8, 10, 12
+     - 1,224
+     -
+     -
+     - 1,224
+   * - 3
+     - 1,224
+     - 73
+     - 0
+     - 1,297
+   * - 5, 9, 13
+     - 1,224
+     - 584
+     -
+     - 1,808
+   * - 7
+     - 1,224
+     - 584
+     - 33
+     - 1,841
+   * - 11
+     - 1,224
+     - 584
+     - 264
+     - 2,072
+   * - 14 and the frame end
+     - 1,224
+     - 292
+     - 198
+     - 1,714
+
+The peak follows block row 11, the first to release all three octaves in full. Its
+2,072 positions are decided ahead of the seven rows of block row 12 that free block
+row 10's slot for block row 13, so all of them share two periods less the slack's
+612 cycles:
 
 .. code-block:: text
 
-   P = 32 lines * 762 clk_pix * 5 = 121,920 core cycles
-   positions in P = 1,224 (octave 0) + 292 (octave 1, mean) + 66 (octave 2, mean) = 1,582
-   budget = 121,920 / 1,582 = 77 core cycles a position
+   time      = 2 * 32 lines * 762 - 612 = 48,156 clk_pix = 240,780 core cycles
+   positions = 2,072 + 7 * 153 = 3,143
+   budget    = 240,780 / 3,143 = 76.6, so 76 lane cycles a position
+
+From any other release to any later slot, the positions of a VGA frame have more
+than 78 cycles each. At the budget the lanes are idle when block row 11 releases,
+because block rows 9 and 10 release their 3,032 positions in the two periods
+before it.
+
+The budget holds for the positions of each block-row period, not for the frame. A
+frame holds 19,845 positions in 525 lines, about 100 core cycles each, so a frame
+average (``window_cycles``) at or below 76 does not by itself rule out a stall,
+since deep windows can gather in the peak's rows. The peak's 3,143 positions also
+form 542 groups, against 3,405 for the frame's 19,845, because a group that is not
+full charges its positions more and octaves 1 and 2 have more such groups.
 
 The lanes of a group differ only in the cell column ``x`` inside the block, and
 ``B1[x]`` takes five values. The lane array therefore forms ``n - 256*t`` once for
@@ -426,14 +499,19 @@ lanes.
 
 A group runs one tree every seven cycles, because ``band_fetch`` reads the seven
 node features of a tree in seven consecutive cycles, in an order that depends on
-no compare. A group of six therefore has about 460 cycles, or 66 trees, for the
-deepest of its windows. The cascade's rejection profile decides whether that is
-enough (see the model document).
+no compare. A group in the peak therefore has about 444 cycles (240,780 / 542), or
+61 trees after its 12 cycles of overhead, for the deepest of its windows. The
+cascade's rejection profile decides whether that is enough (see the model
+document).
 
-The workload run of the testbench prints ``FIGURE window_cycles N``, the cycles in
-which the lane array holds a group divided by the window positions decided (goal:
-at most 77), and ``FIGURE pixel_stall_cycles N``, the ``clk_pix`` cycles inside
-frames with ``pix_tvalid`` high and ``pix_tready`` low (goal: zero).
+The testbench's ``rate`` run sends one 640x480 frame at the 60 frames/s line
+timing with ``det_tready`` high, through a cascade that rejects every window after
+exactly 61 trees, and checks every record. It prints
+``FIGURE pixel_stall_cycles N``, the ``clk_pix`` cycles inside frames with
+``pix_tvalid`` high and ``pix_tready`` low (goal: zero), and
+``FIGURE rate_window_cycles N``, its frame average. The ``workload`` run prints
+``FIGURE window_cycles N``, the cycles in which the lane array holds a group
+divided by the window positions decided, rounded up (goal: at most 76).
 
 Floorplan
 ---------

@@ -37,11 +37,22 @@ Each case ``NAME`` has two files, read with ``$readmemh``.
    * - 4
      - Ready
      - 27:24 ``det_tready`` behaviour from here on: 0 always high, 1 random, 2 low
+   * - 5
+     - Core reset under traffic
+     - 27:20 phase in 256ths of a ``clk_pix`` cycle after the edge that took the
+       previous beat, 19:0 length in ``clk_pix`` cycles. Only ``rst_core_n`` is
+       asserted, and the following beats are offered meanwhile.
+   * - 6
+     - Watch
+     - 0 set: from here on, a ``clk_pix`` edge inside a frame with
+       ``pix_tvalid`` high and ``pix_tready`` low fails the run. 0 clear: allowed
+       again.
    * - 15
      - End
      - Wait until every expected record has arrived, then finish
 
-``NAME.exp.hex`` holds one 68-bit word a line (17 hex digits). Bits 67:64 give the
+The generator writes a comment line at the top of each file, which
+``$readmemh`` skips. ``NAME.exp.hex`` holds one 68-bit word a line (17 hex digits). Bits 67:64 give the
 operation:
 
 .. list-table::
@@ -64,8 +75,8 @@ operation:
        point that depends on timing.
    * - 3
      - Positions
-     - Bits 31:0 give the window positions decided in the case, for
-       ``FIGURE window_cycles``. Consumes no record.
+     - Bits 31:0 give the window positions decided in the case, for the lane
+       cycles a position. Consumes no record.
    * - 15
      - End
      - No record may follow
@@ -77,7 +88,8 @@ The sign-off tool builds the testbench with Verilator and plays the twelve runs 
 ``bench.plusargs`` in ``design.json``, each from the project's root. You choose the
 case with ``+case=NAME``. ``+seed=N`` shifts the clock phases, the reset offset and
 the random ``det_tready`` pattern, and ``+period_ns`` (added last by the tool) sets
-the ``clk_core`` period. A run passes when its last line is ``BENCH PASS``. The
+the ``clk_core`` period. ``+rate=1`` marks a run at the rate budget, whose stall
+count becomes a figure. A run passes when its last line is ``BENCH PASS``. The
 tool allows at most twelve runs and all twelve are in use, so a new check joins
 the case that it fits best.
 
@@ -88,7 +100,12 @@ the case that it fits best.
      - Purpose
    * - ``+case=workload``
      - Two 640x96 frames at the 60 frames/s line timing. Prints
-       ``FIGURE window_cycles`` and ``FIGURE pixel_stall_cycles``
+       ``FIGURE window_cycles``
+   * - ``+case=rate +rate=1``
+     - One 640x480 frame at the 60 frames/s line timing, with every window
+       rejected after 61 trees (``RECORD_ALL``), which loads the lanes at the
+       rate budget through the release of all three octaves. Prints
+       ``FIGURE rate_window_cycles`` and ``FIGURE pixel_stall_cycles``
    * - ``+case=idle +test_mode=1``
      - One frame and a long idle, with ``test_mode`` held high for the whole run.
        The reset ports then reach the flops without the synchronizers, and the
@@ -110,9 +127,8 @@ the case that it fits best.
    * - ``+case=backpressure +seed=3``
      - ``RECORD_ALL`` with ``det_tready`` random and held low for long stretches
    * - ``+case=geometry``
-     - Line and frame faults, and the packet rules listed below
-   * - ``+case=empty``
-     - Frames without a model and without detections
+     - Frames without a model and without detections, then line and frame
+       faults, and the packet rules listed below
    * - ``+case=extremes``
      - Blocks that drive every coefficient to the ends of its range
    * - ``+case=collide``
@@ -136,6 +152,19 @@ beat, one more in each round, so that at least one of the four falls while
 sixteen one-beat frames without a model then queue fifteen trailers, one more
 than the output buffer and its two port entries hold, and the design must hold
 the fifteenth until the port moves. A full frame without a model ends the round.
+
+Between its mid-line reset and the reload of the model, ``reset_core`` asserts
+``rst_core_n`` alone six more times with a beat offered in every ``clk_pix``
+cycle: in mid-line, after the first two beats of a register packet, and after the
+first two beats of a frame, each place at two phases (0.04, 0.2, 0.4, 0.6, 0.8 and
+0.97 of a ``clk_pix`` cycle after the last beat taken). In every run, a beat taken
+at a ``clk_pix`` edge while ``rst_core_n`` is low fails the run.
+
+``config`` ends with three frame starts under the watch: a 128x128 frame with
+``RECORD_ALL`` cut by TUSER after 64 lines, the last of which has all its pixels
+but no TLAST, and 2,000 idle cycles, then a 256x64 frame, and a 128x64 frame
+whose TUSER beat follows the 256x64 frame's last beat in the next cycle. The size,
+the gains and the threshold change inside the frame before each start.
 
 The ``idle`` case runs in test mode because its one small frame and long idle
 check nothing in functional mode that the other runs do not.
@@ -217,7 +246,7 @@ neither has a run:
        the workload), and the specification leaves that field to timing. The
        specification gives no cycle timing for a group start or a record, and
        one cycle a group is about 0.2 cycles a window position against the 31
-       used and the budget of 77, so no pixel waits either. Only a cycle-exact
+       used in the workload and the budget of 76, so no pixel waits either. Only a cycle-exact
        reference could tell the two apart.
 
 The mutated netlist and the build of the clock stop testbench on it come from
@@ -226,7 +255,8 @@ the sign-off tool's working folder, so that run is not part of ``make``.
 Test mode bypasses only the two ``reset_sync`` instances. The synchronizers that
 carry each reset into the other side of ``pix_fifo`` stay in the path in test
 mode, and the testbench keeps its allowance of up to three ``clk_pix`` edges
-there.
+there for ``pix_tready`` without a beat offered. A beat taken in those edges
+while ``rst_core_n`` is low fails the run.
 
 Core clock stop
 ---------------

@@ -599,6 +599,10 @@ class Engine:
         frame = self.frame
         self.frame = None
         frame.flags |= flag
+
+        # Keep a line that has its W pixels but no TLAST yet
+        if len(frame.line) == frame.width and len(frame.lines) < frame.height:
+            frame.lines.append(bytes(frame.line))
         records, result = decide_frame(frame, self.lanes)
         self.output.extend(records)
         self.results.append(result)

@@ -4,7 +4,7 @@
 
 module pde_tb;
 
-  localparam int STIMULUS_WORDS = 1 << 18;
+  localparam int STIMULUS_WORDS = 1 << 19;
   localparam int EXPECTED_WORDS = 1 << 17;
   localparam int SWEEP_STEPS = 10;
   localparam int PRESTART_CYCLES = 4;
@@ -23,6 +23,8 @@ module pde_tb;
   localparam logic [3:0] STIM_RESET = 4'd2;
   localparam logic [3:0] STIM_DRAIN = 4'd3;
   localparam logic [3:0] STIM_READY = 4'd4;
+  localparam logic [3:0] STIM_FLOW_RESET = 4'd5;
+  localparam logic [3:0] STIM_WATCH = 4'd6;
   localparam logic [3:0] STIM_END = 4'd15;
   localparam logic [3:0] EXP_RECORD = 4'd0;
   localparam logic [3:0] EXP_TRAILER = 4'd1;
@@ -76,6 +78,7 @@ module pde_tb;
   string case_name = "";
   int unsigned seed = 1;
   int sweep = 0;
+  bit rate_run = 1'b0;
   int plays = 1;
   int sweep_start = 0;
   int resets_played = 0;
@@ -150,6 +153,11 @@ module pde_tb;
   bit waiting = 1'b0;
   string wait_reason = "";
 
+  // Core resets under traffic and the frame-start watch
+  bit flowing_reset = 1'b0;
+  real pix_edge_time = 0.0;
+  bit watching = 1'b0;
+
   function automatic int unsigned xorshift(input int unsigned value);
     int unsigned next = value;
     next = next ^ (next << 13);
@@ -193,6 +201,8 @@ module pde_tb;
       seed = value;
     if ($value$plusargs("sweep=%d", value))
       sweep = int'(value);
+    if ($value$plusargs("rate=%d", value))
+      rate_run = value != 0;
 
     // Hold test_mode for the whole run, which must give the same records
     if ($value$plusargs("test_mode=%d", value))
@@ -293,7 +303,7 @@ module pde_tb;
         if (stimulus[i][25])
           stimulus_core_resets++;
       end
-      if (op > STIM_READY) begin
+      if (op > STIM_WATCH) begin
         fail($sformatf("%s line %0d holds operation %0d (no End within %0d words?)",
                        stimulus_file, i + 1, op, STIMULUS_WORDS));
         return;
@@ -572,6 +582,12 @@ module pde_tb;
             fail($sformatf("stimulus line %0d sets det_tready behaviour %0d", index + 1, word[27:24]));
           ready_mode = int'(word[27:24]);
         end
+        STIM_FLOW_RESET: flow_reset(int'(word[27:20]), int'(word[19:0]));
+        STIM_WATCH: begin
+          watching = word[0];
+          $display("%10.1f us  a beat that waits inside a frame %s", $realtime / 1000.0,
+                   watching ? "now fails the run" : "is allowed again");
+        end
         STIM_END: end_play();
         default: fail($sformatf("stimulus line %0d holds operation %0d", index + 1, word[31:28]));
       endcase
@@ -584,12 +600,17 @@ module pde_tb;
     $display("%0d records checked, %0d skipped, %0d trailers, %0d beats accepted",
              records_checked, records_skipped, trailers_received, beats_accepted);
     if (positions_entries > 0) begin
-      $display("%0d busy lane cycles over %0d window positions", busy_cycles, positions);
-      if (positions > 0)
-        $display("FIGURE window_cycles %0d", (busy_cycles + positions - 1) / positions);
-      else
+      $display("%0d busy lane cycles over %0d window positions, %0d clk_pix cycles of pixel stall inside frames",
+               busy_cycles, positions, stall_cycles);
+
+      // Give the stalls as a figure only for a run at the rate budget
+      if (positions == 0)
         $display("window_cycles not measured: the case decides no window");
-      $display("FIGURE pixel_stall_cycles %0d", stall_cycles);
+      else if (rate_run) begin
+        $display("FIGURE rate_window_cycles %0.1f", real'(busy_cycles) / real'(positions));
+        $display("FIGURE pixel_stall_cycles %0d", stall_cycles);
+      end else
+        $display("FIGURE window_cycles %0d", (busy_cycles + positions - 1) / positions);
     end
     $display("BENCH PASS");
     $finish;
@@ -740,6 +761,51 @@ module pde_tb;
       stalled_cycles = 0;
       progress_seen = progress;
     end
+  end
+
+  // Core resets under traffic
+  task automatic flow_reset(input int phase, input int length);
+    real offset;
+    offset = real'(phase) * pix_period / 256.0;
+    if (flowing_reset) begin
+      fail("a core reset under traffic starts while the previous one is still asserted");
+      return;
+    end
+    if (pix_edge_time + offset <= $realtime) begin
+      fail($sformatf("a core reset %0.2f ns after a clk_pix edge falls before the stimulus reaches it", offset));
+      return;
+    end
+    flowing_reset = 1'b1;
+
+    // Assert and release in a thread of its own, so that the next beats are offered meanwhile
+    fork
+      begin
+        #(pix_edge_time + offset - $realtime);
+        assert_resets(2'b10);
+        $display("%10.1f us  rst_core_n asserted %0.2f clk_pix cycles after a beat was taken, for %0d clk_pix cycles, beats offered",
+                 $realtime / 1000.0, real'(phase) / 256.0, length);
+        #(length * pix_period);
+        @(posedge clk_pix);
+        #(DRIVE_DELAY);
+        rst_core_n = 1'b1;
+        flowing_reset = 1'b0;
+      end
+    join_none
+  endtask
+
+  always @(posedge clk_pix) begin
+    pix_edge_time = $realtime;
+    if (judging && !failed && rst_core_n === 1'b0 && $realtime > core_reset_time
+        && pix_tvalid === 1'b1 && pix_tready === 1'b1)
+      fail($sformatf("a beat was taken %0.2f ns after rst_core_n was asserted", $realtime - core_reset_time));
+  end
+
+  // Beats that wait inside a frame
+  always @(posedge clk_pix) begin
+    if (watching && judging && !failed && pix_tvalid === 1'b1 && pix_tready === 1'b0
+        && (in_frame || (pix_tdest == 2'd0 && pix_tuser)))
+      fail($sformatf("pix_tready is low with a beat offered inside a frame, at line %0d of the frame started at %0.3f us",
+                     frame_lines, frame_start_time / 1000.0));
   end
 
   // Pixel port rules

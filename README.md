@@ -66,8 +66,8 @@ otherwise. Run records are in `runs/`.
 | SRAM clock lead | about 1 ns ahead of the registers | 0.88 to 1.10 ns at the slow corner | signoff-19, `make clocks` |
 | Data transition | at most 1.20 ns (specification, Clocking) | worst 1.192 ns at the slow corner | signoff-19, `make data-slew` |
 | Full-load power | at most 5.9 mW of standard cells (specification, Clocking) | 5.340 mW, of which the clock network 2.847 mW | signoff-19, `make own-checks` |
-| Lane cycles a window position | at most 77 | 31 | signoff-19, bench workload |
-| Pixel stalls inside frames | 0 | 0 | signoff-19, bench workload |
+| Lane cycles a window position | at most 76 over the positions of the peak after block row 11 (specification, Rate budget) | 75.8 over the peak and 75.4 over the frame, every window rejected after 61 trees (`workload`: 31) | bench `rate` on the RTL |
+| Pixel stalls inside frames | 0 at VGA 60 frames/s | 0 in a 640x480 frame at the line timing, with the lanes at the budget | bench `rate` on the RTL |
 | Outline | die at most 3.54 mm2 (locked goal), 1.3:1 | die 2,143.68 x 1,648.98 um (3.535 mm2), 1.300:1 | signoff-19, `make own-checks` |
 | Utilization | 56% (cells and macros over the core) | 55.6% of a 3.340 mm2 core, spare cells 0.18 points of it | signoff-19, `make own-checks` |
 | Placed standard cells | about 30,000 | 31,188 after placement (30,756 without spare cells), 35,604 in the final database without fill (35,172 without spare cells) | signoff-19, `make cell-counts` |
