@@ -172,9 +172,9 @@ check nothing in functional mode that the other runs do not.
 Coverage and mutants
 --------------------
 
-All runs together reach every line and branch of the RTL (1,419 lines and 762
-branches, sign-off coverage at commit 3cff730). At that commit the sign-off
-mutant check catches 26 of 30 mutants over all modules and 18 of 20 in control
+All runs together reach every line and branch of the RTL (1,448 lines and 777
+branches, sign-off coverage at commit 8c3c7a7). At that commit the sign-off
+mutant check catches 26 of 30 mutants over all modules and 17 of 20 in control
 logic.
 
 The mutant of ``det_output`` in which ``taken`` is never reset is caught by
@@ -185,11 +185,13 @@ counts one place more than it has, so the fifteenth trailer of a round is
 written over a record that has not left, and the run fails at the first
 trailer out of order.
 
-Six mutants survive the testbench. Four of them only keep the core clock
-stop open, which no port shows. The testbench may not reach inside the
-design, so the project's own clock stop check (``make own-clock-stop-rtl``,
-below) is their test. It was run on the sign-off tool's mutated netlist with
-each survivor switched on:
+Seven mutants survive the testbench at commit 8c3c7a7. Four of them only keep
+the core clock stop open, which no port shows. The testbench may not reach
+inside the design, so the project's own clock stop check
+(``make own-clock-stop-rtl``, below) is their test. It was run on the sign-off
+tool's mutated netlist with each survivor switched on at commit 3cff730, where
+the draw numbered mutants 28, 111 and 96 as 29, 110 and 95 (the same changes).
+It has not been run again on the draw of 8c3c7a7:
 
 .. list-table::
    :header-rows: 1
@@ -209,31 +211,31 @@ each survivor switched on:
    * - 12: the stop gate's enable stuck at 1
      - pass
      - FAIL, 93,357 of 93,357 edges passed
-   * - 29: ``count[0]`` stuck at 1 in ``det_output``'s ``awake_next``
+   * - 28: ``count[0]`` stuck at 1 in ``det_output``'s ``awake_next``
      - pass
      - FAIL, 93,357 of 93,357 edges passed
-   * - 110: ``active`` stuck at 0 in the channel unit's ``quiet``
+   * - 111: ``active`` stuck at 0 in the channel unit's ``quiet``
      - pass
      - pass, 2 of 93,357 edges passed
-   * - 95: ``group_done`` stuck at 0 in the scheduler's group start
+   * - 96: ``group_done`` stuck at 0 in the scheduler's group start
      - pass
      - pass, 2 of 93,319 edges passed
 
-Mutants 110 and 95 cannot be seen at the ports under the specification, so
-neither has a run:
+Mutants 111, 96 and 101 cannot be seen at the ports under the specification,
+so none has a run:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no run catches it
-   * - 110: ``channel_unit``: ``active`` stuck at 0 in ``quiet``
+   * - 111: ``channel_unit``: ``active`` stuck at 0 in ``quiet``
      - The mutant reports quiet when the enable flop is high while its next
        value is low. The stop flag rises only at the next edge, and that edge
        still passes the stop, so the flop falls to zero before the clock
        stops. The term is therefore redundant, and the mutant is equivalent in
        the whole design.
-   * - 95: ``window_scheduler``: ``group_done`` stuck at 0 in the group start
+   * - 96: ``window_scheduler``: ``group_done`` stuck at 0 in the group start
      - A prepared group starts in the cycle after ``group_done`` instead of in
        the same cycle. It holds the lanes for as many cycles and decides the
        same windows, so the records, their order and every compared trailer
@@ -246,8 +248,19 @@ neither has a run:
        the workload), and the specification leaves that field to timing. The
        specification gives no cycle timing for a group start or a record, and
        one cycle a group is about 0.2 cycles a window position against the 31
-       used in the workload and the budget of 76, so no pixel waits either. Only a cycle-exact
-       reference could tell the two apart.
+       used in the workload and the budget of 76, so no pixel waits either.
+       Only a cycle-exact reference could tell the two apart.
+   * - 101: ``channel_unit``: ``start_load`` inverted as the load condition of
+       ``cell_threshold``
+     - The output then follows the frame's held threshold one cycle after
+       every change instead of at the start record. The held threshold
+       changes only when a frame's first pixel is taken, and the compressor
+       reads the output only while that frame's start record waits in the
+       output register. The next frame's first pixel can come before that
+       record has left only if the frame ends with at most one cell row,
+       because the frame's cells wait behind the record and its lines stop at
+       the first cell of line 4. Such a frame decides no window, so its
+       threshold is never used.
 
 The mutated netlist and the build of the clock stop testbench on it come from
 the sign-off tool's working folder, so that run is not part of ``make``.
