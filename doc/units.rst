@@ -104,7 +104,10 @@ end), ``cell_octave[1:0]``, ``cell_x[7:0]``, ``cell_y[6:0]`` and
 ``cell_data[63:0]`` (channel ``c`` at bits ``8c+7:8c``). A frame start carries the
 context, and a frame end carries the flags and the cell-row counts ``n0[6:0]``,
 ``n1[5:0]``, ``n2[4:0]``. Within an octave, cells arrive row by row and left to
-right; cells of different octaves interleave.
+right; cells of different octaves interleave. A frame start always follows the
+previous frame's end, although the channel unit takes the new frame's first
+lines while the previous frame's last cell row is still being sent, and holds
+the new context until the start goes out.
 
 Compressor to scheduler
 -----------------------
