@@ -78,7 +78,7 @@ eco2_settings = $(eco_settings)
 
 slew_files = $(BUILD)/5_4_eco.odb $(SDC_FILE) flow/common.tcl flow/slew.tcl flow/extract.tcl
 slew_settings = CLOCK_WIRE_RC RCX_RULES RCX_CAPACITANCE_SCALE MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS ECO_SLEW_BUFFER DRT_END_ITERATION DRT_ANTENNA_ITERATIONS \
-    ANTENNA_CELL ANTENNA_MARGIN
+    ANTENNA_CELL ANTENNA_MARGIN SLEW_ECO_LIMIT
 
 # Nets that the extraction finds split are routed again
 mend_files = $(BUILD)/5_5_slew.odb $(BUILD)/5_5_slew_open_nets.txt flow/reroute_nets.txt flow/common.tcl flow/mend.tcl

@@ -167,6 +167,10 @@ export RCX_CAPACITANCE_SCALE = slow 1.12 typ 1.0 fast 0.88
 export ECO_SETUP_MARGIN = 0.10
 export ECO_HOLD_MARGIN = 0.08
 export ECO_SLEW_BUFFER = sg13g2_buf_8
+# The electrical ECO buffers every net over this transition, 10% under the
+# SDC's 1.20 ns, because its own reroute moves its neighbours' slew. A scan
+# enable net at 1.163 ns before it ended at 1.307 ns after it.
+export SLEW_ECO_LIMIT = 1.08
 export ECO_MACRO_SLEW = 0.50
 export ECO_CROSSING = 150
 # Clock skew at the slow corner on the extracted routes: a branch whose

@@ -35,7 +35,10 @@ proc net_pins {} {
 # behind a small buffer sized for its own wire estimate, so a control net
 # that runs around the comb (the scan_out gates' enable) can end over its
 # slew limit after that ECO. Each net whose extracted slew or capacitance is
-# over a limit gets one strong buffer beside its driver.
+# over a limit gets one strong buffer beside its driver. The search uses a
+# tighter transition limit than the SDC, because routing the buffered nets
+# again changes the coupling of the nets beside them.
+set_max_transition $::env(SLEW_ECO_LIMIT) [current_design]
 set violators_report [file join $reports 5_5_slew_before.rpt]
 report_check_types -max_slew -max_capacitance -violators > $violators_report
 set file [open $violators_report]
