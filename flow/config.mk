@@ -51,6 +51,9 @@ export TARGET_UTILIZATION = 56
 # database after the tree, repair, hold and antenna cells (0.731 mm2, signoff-5)
 export CELL_GROWTH = 31.1
 export ASPECT_RATIO = 1.3
+# Core width of the outline frozen with the RTL (release 1.1 and 1.2: die
+# 2,143.68 x 1,648.98 um). The floorplan keeps it for later RTL changes.
+export CORE_WIDTH = 2093.76
 export DIE_MARGIN = 25
 export CHANNEL_WIDTH = 130
 export EAST_CHANNEL_WIDTH = 80

@@ -81,6 +81,14 @@ if {$core_width < $comb_width} {
     set core_width $comb_width
 }
 
+# Keep the outline of the frozen RTL
+# The die joined the targets at RTL freeze, so a later RTL change keeps its
+# width and fills the same core.
+if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
+    puts [format "Core width held at %.2f um (sized from this netlist: %.0f um)" $::env(CORE_WIDTH) $core_width]
+    set core_width $::env(CORE_WIDTH)
+}
+
 # Snap the core to sites and rows
 foreach lib [$db getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
