@@ -81,14 +81,6 @@ if {$core_width < $comb_width} {
     set core_width $comb_width
 }
 
-# Keep the outline of the frozen RTL
-# The die joined the targets at RTL freeze, so a later RTL change keeps its
-# width and fills the same core.
-if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
-    puts [format "Core width held at %.2f um (sized from this netlist: %.0f um)" $::env(CORE_WIDTH) $core_width]
-    set core_width $::env(CORE_WIDTH)
-}
-
 # Snap the core to sites and rows
 foreach lib [$db getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
@@ -99,6 +91,18 @@ foreach lib [$db getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+
+# Keep the outline of the frozen RTL
+# The die joined the targets at RTL freeze, so a later RTL change keeps its
+# width and fills the same core.
+if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
+    set sites [expr {$::env(CORE_WIDTH) / $site_width}]
+    if {abs($sites - round($sites)) > 1e-6} {
+        error "CORE_WIDTH $::env(CORE_WIDTH) um is not a whole number of $site_width um sites"
+    }
+    puts [format "Core width held at %.2f um (sized from this netlist: %.2f um)" $::env(CORE_WIDTH) $core_width]
+    set core_width [expr {round($sites) * $site_width}]
+}
 
 # Hold the die, not the core, to the aspect ratio
 # The core starts on a whole site and row, which also keeps it on the
