@@ -555,6 +555,10 @@ about 2,144 x 1,649 um. Snapped to sites and rows, the core is 2,093.76 x
 limits. The RTL with the core clock stop is the frozen RTL here. The first
 outline, sized with an allowance of 38%, was 2,165.28 x 1,665.60 um.
 
+The outline stays with the frozen RTL. Release 1.3's RTL synthesizes to a
+core 10 sites wider, so the flow holds the core width at 2,093.76 um
+(``CORE_WIDTH``), and the die keeps its size.
+
 The SRAMs block Metal1 to Metal4 and have every pin on one long edge, and Metal5
 runs horizontally, so a strip laid flat would be a wall that no signal crosses.
 The seven strips therefore stand rotated, 784.48 um tall, in a comb along the
@@ -924,3 +928,13 @@ failing test.
        ``FAIL idle power: 1.999 mW, 32.7% of full load (6.112 mW), limit 15%``
        and ``FAIL quarter power: 3.347 mW, 54.8% of full load``. The clock
        trunk, the SRAM branch and the ungated registers' tree ran at idle.
+   * - ``channel_unit`` takes a frame's first pixel while the previous frame's
+       last cell row and end record are still passed on
+     - With 128x64 frames back to back, ``pix_tready`` stayed low for 76
+       ``clk_pix`` cycles after the new frame's first 18 beats, and for 401 at
+       W = 640 after an early end, against Frames and the Rate budget.
+   * - ``pix_fifo`` clears ``pix_tready`` and ``accepted`` at once in a core
+       reset
+     - Up to three beats completed the handshake after ``rst_core_n`` fell and
+       were dropped, so a frame's first beat or a short register packet could
+       be lost without a flag.
