@@ -93,10 +93,17 @@ to = ["u_core_reset.u_release.meta_reg", "u_core_reset.u_release.q_reg"]
 reason = "core reset port, asserted asynchronously and released through reset_sync"
 
 [[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_core_reset.u_release.q_reg"]
+to = ["u_pix_fifo.accepted_reg", "u_pix_fifo.pix_tready_reg"]
+reason = "the core reset clears the pixel port's handshake flops at once, so that no beat is taken in a core reset. Their D inputs hold low through u_core_released, the synchronizer of the same reset, for two clk_pix edges after its release, so the release may fall anywhere in the clk_pix cycle. The reset_core run asserts rst_core_n alone at six phases of clk_pix with beats offered"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["u_core_reset.u_release.q_reg", "u_pix_reset.u_release.q_reg"]
-reason = "each side's reset reaches the other side of pix_fifo through a two-flop synchronizer, so it releases on that side's clock edges. The core reset also clears pix_tready and accepted at once, and their release waits for the synchronizer"
+reason = "each side's reset reaches the other side of pix_fifo through a two-flop synchronizer, so it asserts and releases on that side's clock edges"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
