@@ -10,7 +10,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import js
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 
 # Keep the thread count fixed, since placement results depend on it.
-export NUM_CORES = 8
+export NUM_CORES = 14
 
 # Kit views
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)

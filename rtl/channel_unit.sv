@@ -176,7 +176,7 @@ module channel_unit (
   logic        cell_done;
   logic [2:0]  last_step;
   logic [8:0]  flush_word;
-  logic [7:0]  flush_last;
+  logic [2:0]  flush_width;
   logic        flush_open;
   logic        job_ok;
 
@@ -477,7 +477,7 @@ module channel_unit (
       flags <= px_flags;
       flush_needed <= end_flush;
       flush_row <= y[8:2] - 7'd1;
-      flush_last <= last_cell;
+      flush_width <= width_code;
     end
   end
 
@@ -638,7 +638,7 @@ module channel_unit (
         end
         CELL_FLUSH: begin
           step <= '0;
-          if (emit_free & (flush_i == flush_last)) begin
+          if (emit_free & (flush_i == {flush_width, 5'd0} - 8'd1)) begin
             cell_state <= CELL_MARK;
             flush_open <= 1'b0;
           end else if (job_valid & ~job_end & job_ok) begin
