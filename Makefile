@@ -27,7 +27,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
-eco: $(BUILD)/5_4_eco.odb
+eco: $(BUILD)/5_4_eco3.odb
 slew: $(BUILD)/5_5_slew.odb
 mend: $(BUILD)/5_6_mend.odb
 final: $(BUILD)/6_final.odb
@@ -76,7 +76,11 @@ eco_settings = CLOCK_WIRE_RC RCX_RULES RCX_CAPACITANCE_SCALE MIN_ROUTING_LAYER M
 eco2_files = $(BUILD)/5_3_eco.odb $(SDC_FILE) flow/common.tcl flow/eco.tcl flow/extract.tcl
 eco2_settings = $(eco_settings)
 
-slew_files = $(BUILD)/5_4_eco.odb $(SDC_FILE) flow/common.tcl flow/slew.tcl flow/extract.tcl
+# A third round mends the paths that the second round's rerouting slowed
+eco3_files = $(BUILD)/5_4_eco.odb $(SDC_FILE) flow/common.tcl flow/eco.tcl flow/extract.tcl
+eco3_settings = $(eco_settings)
+
+slew_files = $(BUILD)/5_4_eco3.odb $(SDC_FILE) flow/common.tcl flow/slew.tcl flow/extract.tcl
 slew_settings = CLOCK_WIRE_RC RCX_RULES RCX_CAPACITANCE_SCALE MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS ECO_SLEW_BUFFER DRT_END_ITERATION DRT_ANTENNA_ITERATIONS \
     ANTENNA_CELL ANTENNA_MARGIN SLEW_ECO_LIMIT
 
@@ -122,6 +126,7 @@ $(BUILD)/grt.hash: $(grt_files)
 $(BUILD)/drt.hash: $(drt_files)
 $(BUILD)/eco.hash: $(eco_files)
 $(BUILD)/eco2.hash: $(eco2_files)
+$(BUILD)/eco3.hash: $(eco3_files)
 $(BUILD)/slew.hash: $(slew_files)
 $(BUILD)/mend.hash: $(mend_files)
 $(BUILD)/finish.hash: $(finish_files)
@@ -165,7 +170,10 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/eco.hash | $(foreach corner,$(CORNERS),$(BUILD)/5
 $(BUILD)/5_4_eco.odb: $(BUILD)/eco2.hash | $(foreach corner,$(CORNERS),$(BUILD)/5_3_eco_$(corner).spef)
 	@$(call run_stage_logged,eco,eco2,ECO_FROM=5_3_eco ECO_TO=5_4_eco)
 
-$(BUILD)/5_5_slew.odb: $(BUILD)/slew.hash | $(foreach corner,$(CORNERS),$(BUILD)/5_4_eco_$(corner).spef)
+$(BUILD)/5_4_eco3.odb: $(BUILD)/eco3.hash | $(foreach corner,$(CORNERS),$(BUILD)/5_4_eco_$(corner).spef)
+	@$(call run_stage_logged,eco,eco3,ECO_FROM=5_4_eco ECO_TO=5_4_eco3)
+
+$(BUILD)/5_5_slew.odb: $(BUILD)/slew.hash | $(foreach corner,$(CORNERS),$(BUILD)/5_4_eco3_$(corner).spef)
 	$(call run_stage,slew)
 
 $(BUILD)/5_5_slew_open_nets.txt: $(BUILD)/5_5_slew_slow.spef scripts/open_nets.py
@@ -227,7 +235,7 @@ clock-above-gates:
 	done
 
 # Standard cells after each stage, by the step that added them
-STAGE_DATABASES = 3_place 4_cts 5_1_grt 5_2_route 5_3_eco 5_4_eco 5_5_slew 5_6_mend 6_final
+STAGE_DATABASES = 3_place 4_cts 5_1_grt 5_2_route 5_3_eco 5_4_eco 5_4_eco3 5_5_slew 5_6_mend 6_final
 
 cell-counts: $(BUILD)/6_final.odb scripts/count_cells.tcl
 	@mkdir -p $(BUILD)/reports

@@ -1,9 +1,9 @@
 # Electrical ECO on the routed design
 
 source [file join [file dirname [info script]] common.tcl]
-open_stage [file join $::env(STAGE_DIR) 5_4_eco.odb]
+open_stage [file join $::env(STAGE_DIR) 5_4_eco3.odb]
 foreach corner $::env(CORNERS) {
-    set spef [file join $::env(STAGE_DIR) 5_4_eco_$corner.spef]
+    set spef [file join $::env(STAGE_DIR) 5_4_eco3_$corner.spef]
     puts "Reading $spef"
     read_spef -corner $corner $spef
 }
