@@ -100,7 +100,7 @@ Balance your trees to the block's clock pins with the insertion delays below.
 The budget reference is the clock's mean arrival that the port budgets count
 from. The port registers are the registers on the stream ports' paths.
 
-.. list-table:: Clock arrival at the block's registers (ns, signoff-17, ``make clocks`` with extracted parasitics)
+.. list-table:: Clock arrival at the block's registers (ns, signoff-26, ``make clocks`` with extracted parasitics)
    :header-rows: 1
 
    * - Clock
@@ -111,40 +111,40 @@ from. The port registers are the registers on the stream ports' paths.
      - Port registers, farthest from the late mean
    * - ``clk_core``
      - slow
-     - 3.136, 3.258, 3.475
-     - 2.947
-     - 3.103
-     - 67, 0.078
+     - 3.061, 3.173, 3.399
+     - 2.871
+     - 3.022
+     - 67, 0.052
    * - ``clk_core``
      - typical
-     - 1.958, 2.033, 2.159
-     - 1.839
-     - 1.936
-     - 67, 0.032
+     - 1.907, 1.980, 2.124
+     - 1.791
+     - 1.885
+     - 67, 0.013
    * - ``clk_core``
      - fast
-     - 1.289, 1.340, 1.438
-     - 1.212
-     - 1.276
+     - 1.256, 1.306, 1.413
+     - 1.182
+     - 1.244
      - 67, 0.009
    * - ``clk_pix``
      - slow
-     - 1.377, 1.437, 1.508
-     - 1.300
-     - 1.369
-     - 14, 0.036
+     - 1.352, 1.379, 1.408
+     - 1.248
+     - 1.313
+     - 14, 0.029
    * - ``clk_pix``
      - typical
-     - 0.854, 0.894, 0.933
-     - 0.809
-     - 0.852
-     - 14, 0.024
+     - 0.851, 0.867, 0.883
+     - 0.784
+     - 0.826
+     - 14, 0.010
    * - ``clk_pix``
      - fast
-     - 0.569, 0.589, 0.619
-     - 0.533
-     - 0.561
-     - 14, 0.024
+     - 0.567, 0.577, 0.588
+     - 0.522
+     - 0.549
+     - 14, 0.005
 
 Drive ``clk_core`` at 120 MHz and ``clk_pix`` at 24 MHz from unrelated sources.
 The SRAM clock pins are taken from the ``clk_core`` trunk about 1 ns ahead of the
@@ -198,7 +198,7 @@ reset synchronizers so that the reset pins reach every flop directly.
    * - Chain
      - Ports
      - Clock
-     - Flops (signoff-17)
+     - Flops (signoff-26)
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk_pix``
@@ -206,10 +206,10 @@ reset synchronizers so that the reset pins reach every flop directly.
    * - 1 to 7
      - ``scan_in[1:7]``, ``scan_out[1:7]``
      - ``clk_core``
-     - 837 each, but 838 in chains 4 and 7
+     - 852 or 853 (853 in chains 2, 4, 6 and 7)
 
-The chains are cut by placement, so which of them holds 838 flops can change
-from one layout to the next. No chain inverts its data (signoff-17), so a bit
+The chains are cut by placement, so which of them holds 853 flops can change
+from one layout to the next. No chain inverts its data (signoff-26), so a bit
 driven on ``scan_in`` appears unchanged on ``scan_out`` after as many shift cycles
 as the chain has flops. Against the shift clock's edge at the chain's registers,
 ``scan_in`` must change no earlier than that edge and settle within 10 ns of it,
@@ -245,7 +245,7 @@ crosses every 400 um.
 TopMetal2 over the block
 ------------------------
 
-The block draws nothing on TopVia2 or TopMetal2 (own check on the signoff-17
+The block draws nothing on TopVia2 or TopMetal2 (own check on the signoff-26
 GDS), so TopMetal2 over the block is yours, for your grid and, if you need
 them, your signals. Place TopVia2 only on the block's VDD and VSS straps. Your
 TopMetal2 must meet the kit's TM2.bR rule (5 um between lines where one is wider
@@ -300,7 +300,7 @@ channels, have none.
 .. figure:: ../runs/spare_cells.png
    :width: 100%
 
-   Spare clusters (white) on the final database of signoff-17. The SRAM comb
+   Spare clusters (white) on the final database of signoff-26. The SRAM comb
    is along the south edge.
 
 Every cell in the logic band lies within 291 um (Manhattan) of a cluster, and
@@ -380,11 +380,11 @@ Power
 
 The three power figures come from the netlist of the final database with the
 activity of the testbench's ``workload``, ``quarter`` and ``idle`` runs, at the
-typical corner with extracted typical parasitics (signoff-17, ``make own-checks``).
+typical corner with extracted typical parasitics (signoff-26, ``make own-checks``).
 The targets apply to the standard cells. The same figures, with their windows,
 are in ``pde_power.txt`` of the hand-off set.
 
-.. list-table:: Power (mW, typical corner, signoff-17)
+.. list-table:: Power (mW, typical corner, signoff-26)
    :header-rows: 1
 
    * - Run
@@ -393,29 +393,29 @@ are in ``pde_power.txt`` of the hand-off set.
      - Macros
      - Share of full load (target)
    * - Full load (``workload``, 640x96 frames at the 60 frames/s line timing)
-     - 5.340
-     - 2.847
+     - 5.407
+     - 2.899
      - 0.426
      - 100%
    * - Quarter frame rate (``quarter``)
-     - 1.961
-     - 1.045
+     - 1.949
+     - 1.027
      - 0.037
-     - 36.7% (at most 40%)
+     - 36.0% (at most 40%)
    * - Idle (``idle``)
-     - 0.380
-     - 0.263
+     - 0.338
+     - 0.221
      - 0.003
-     - 7.1% (at most 15%)
+     - 6.3% (at most 15%)
 
 Not signed off
 --------------
 
-The block passes the installed sign-off command: signoff-17, ``make signoff``
-at the release's flow with the kit's extra DRC rules on, in the build folder
-of a clean checkout whose earlier stages had the same inputs, and
-signoff-18, the same build with ``--release``, both end in SIGNOFF PASS (the
-release notes give the runs and what is still open). The
+The block passes the installed sign-off command: signoff-26, ``make signoff``
+at the release's commit with the kit's extra DRC rules on, in the build folder
+of a clean checkout whose earlier stages had the same inputs, ends in SIGNOFF
+PASS (the release notes give the runs and what is still open). No
+``--release`` run was made for release 1.3. The
 following were not signed off, or rest on the kit's abstract views or on a
 typical-only model.
 

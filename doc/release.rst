@@ -9,6 +9,169 @@ on a second stream. The block is one flat level with eight SRAM macros, closed a
 120 MHz at the slow corner (1.08 V, 125 C) with 5% OCV, and at hold at the fast
 corner. How you connect it is described in the integration guide.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit f869078. It mends two defects at the pixel port of
+release 1.2 and is laid out anew from that RTL, in the same outline, with the
+same clock architecture and spare cells.
+
+* **A frame's first line no longer waits.** The channel unit took a frame's
+  first pixel only once it was idle, so the previous frame's last cell row
+  and end record (about 12 core cycles a cell) fell on the new frame's first
+  line, after a complete frame and after an early end alike, and
+  ``pix_tready`` fell for about 0.6 W ``clk_pix`` cycles after 18 beats. The
+  unit now takes the new frame's pixels beside that work: a new cell writes a
+  partial-sum slot only once the flush has read it, the new frame's context
+  waits in its own registers, and its start record follows the previous end
+  record. ``config`` fails on any wait inside a frame after an early end and
+  after frames back to back.
+* **No beat is taken in a core reset.** ``pix_tready`` and ``accepted`` were
+  cleared only through the core reset's synchronizer into ``clk_pix``, so up
+  to three beats completed after ``rst_core_n`` fell and were dropped. Either
+  reset now clears both at once, and their release still waits for the
+  synchronizer. ``reset_core`` asserts ``rst_core_n`` alone at six phases of
+  ``clk_pix`` with beats offered. The crossing check takes this clear as
+  listed with its reason and not verified.
+* **A run at the rate budget.** The rate budget is now derived from the peak
+  after block row 11: 76 lane cycles a position (specification, Rate budget).
+  The ``rate`` run sends a 640x480 frame at the 60 frames/s line timing with
+  every window rejected after 61 trees and gives the stall figure:
+  no stall at 75.4 lane cycles a position (signoff-26). The locked goal for ``window_cycles`` stays at 77;
+  ``signoff/pending`` lists it as looser than the budget.
+* **The flow.** The floorplan holds the core width of the frozen outline
+  (``CORE_WIDTH``), since the larger netlist would have widened the die to
+  3.551 mm2, over the locked goal. The electrical ECO buffers every net over
+  1.08 ns, since its own rerouting raised a neighbour from 1.163 to 1.307 ns
+  in layout-21. A third timing ECO round (``eco3``) mends what the second
+  round's rerouting slowed: signoff-25's second round left setup at -0.188
+  ns on a clock gate's enable tree. The flow runs at 14 threads.
+
+``make signoff`` in a fresh clone of commit 876b438, with a build folder that
+started empty, rebuilt every stage at 14 threads (signoff-25), and its timing
+report showed setup at -0.188 ns on a clock gate's enable tree, which the
+second ECO round's rerouting had slowed. Commit f869078, the release, adds a
+third ECO round. ``make signoff`` at f869078 in the same clone and build
+folder (signoff-26) found every stage up to the second ECO round unchanged by
+the content of its inputs, ran the third round and the stages after it, the
+hand-off set, the reports and the own checks, and the sign-off command with
+``--record``, the lock compared and the extra DRC rules on.
+
+.. list-table:: Release record
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Commit
+     - f869078
+   * - Build
+     - signoff-25 (clean checkout of 876b438, empty build folder, 14 threads,
+       94 minutes to its timing report), continued by signoff-26 at f869078
+       (the third ECO round on, 62 minutes)
+   * - Sign-off verdict
+     - ``SIGNOFF PASS pde: 30 passed; not applicable: frozen, rebuilt, levels, record`` (signoff-26, ``--record``, lock and goals compared, extra DRC rules on; ``drc`` 1,540 s, 862 rules, no marker). No ``--release`` run and no read-back of the hand-off set were made for release 1.3
+   * - Own checks
+     - ``own checks PASS`` in signoff-26
+   * - Open sign-off items
+     - ``signoff/pending`` holds one project row: the locked goal for
+       ``window_cycles`` (77) is looser than the rate budget (76)
+   * - Die
+     - 2,143.68 x 1,648.98 um (3.535 mm2), as in releases 1.0 to 1.2
+
+.. list-table:: Targets and results of releases 1.2 and 1.3
+   :header-rows: 1
+
+   * - Target
+     - Specification or limit
+     - Release 1.2 (signoff-19)
+     - Release 1.3 (signoff-26)
+   * - Full-load standard-cell power
+     - at most 5.9 mW
+     - 5.340 mW, clock 2.847 mW (53%)
+     - 5.407 mW, clock 2.899 mW (54%)
+   * - Idle power
+     - at most 15% of full load
+     - 7.1% (0.380 mW)
+     - 6.3% (0.338 mW)
+   * - Power at a quarter of the frame rate
+     - at most 40% of full load
+     - 36.7% (1.961 mW)
+     - 36.0% (1.949 mW)
+   * - Core clock, functional mode, slow corner
+     - 120 MHz, 5% OCV
+     - WNS +0.859 ns, TNS 0
+     - WNS +0.198 ns, TNS 0
+   * - Core clock, functional mode, fast corner
+     - met
+     - WNS +3.147 ns, TNS 0
+     - WNS +2.963 ns, TNS 0
+   * - Scan shift, slow and fast corners
+     - 25 MHz
+     - WNS +6.116 and +7.517 ns
+     - WNS +6.160 and +7.523 ns
+   * - Hold, fast corner (both modes)
+     - at least +0.05 ns
+     - +0.077 ns, TNS 0
+     - +0.080 ns, TNS 0
+   * - ``clk_core`` insertion delay and skew, slow corner
+     - at most 3.60 and 0.40 ns
+     - 3.136 to 3.475 ns, skew 0.339 ns
+     - 3.061 to 3.399 ns, skew 0.338 ns
+   * - Worst data transition, slow corner
+     - at most 1.20 ns
+     - 1.192 ns, none over
+     - 1.071 ns, none over
+   * - Utilization, spare cells included
+     - within a point of 56%
+     - 55.6%
+     - 56.0%
+   * - Placed standard cells after placement, in the final database
+     - about 30,000
+     - 31,188, 35,604
+     - 31,372, 35,945
+   * - Flops behind clock gates
+     - at least 90%
+     - 99.3% (6,050 of 6,091)
+     - 99.3% (6,157 of 6,198)
+   * - Pixel stalls inside frames at VGA 60 frames/s
+     - none
+     - not measured at the rate budget
+     - 0 (``rate``, 75.4 lane cycles a position)
+   * - Mutants
+     - 26 of 30, 14 of 20
+     - 26 of 30, 18 of 20
+     - 26 of 30, 17 of 20
+
+Setup at the slow corner is 0.66 ns thinner than release 1.2's: the new
+layout's worst paths are clock gate enables behind chains of small fanout
+buffers, which the ECO rounds mend only to their margin.
+
+Open items of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The locked goal for ``window_cycles`` is 77, above the rate budget of 76
+  that the specification now derives (``signoff/pending``). The ``workload``
+  run gives 31 and the ``rate`` run 75.4, so both meet either figure.
+* The ``rate`` run measures the frame's average; the average over the
+  peak's positions alone is not measured.
+* A frame that ends with no complete line after a flushed frame still makes
+  the next frame's first line wait: its end record waits for the previous
+  end record, and the pixels behind it wait in the FIFO. No run covers it.
+* A core reset while the FIFO is full (a model packet waiting) has no run of
+  its own; ``reset_core`` asserts the reset with beats flowing.
+* The crossing check takes the core reset's direct clear of ``pix_tready``
+  and ``accepted`` on its reason (scheme ``other``), not verified.
+* The twelve bench runs take 42 to 44 s together, over the 40 s that the
+  sign-off command advises, because of the 640x480 ``rate`` frame.
+* The clock network's third part, the tree from the tap to the coarse gates,
+  draws 0.531 mW against 0.50 (release 1.2: 0.544); the cause found in
+  release 1.2, the pixel clock's tree, was not traced further.
+* Seven mutants survive the testbench (verification guide).
+* The metal-only ECO trial runs on release 1.2's database only, and the
+  density deck was not run on release 1.3's GDS. The open items of release
+  1.2 on fill, spare cells in ch2 to ch4, antennas in the metal-only ECO and
+  the skew step stand.
+
 Release 1.2
 -----------
 

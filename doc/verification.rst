@@ -173,9 +173,9 @@ Coverage and mutants
 --------------------
 
 All runs together reach every line and branch of the RTL (1,448 lines and 777
-branches, sign-off coverage at commit 8c3c7a7). At that commit the sign-off
-mutant check catches 26 of 30 mutants over all modules and 17 of 20 in control
-logic.
+branches, sign-off coverage at commits 8c3c7a7 and 876b438). At both commits
+the sign-off mutant check catches 26 of 30 mutants over all modules and 17 of
+20 in control logic, with the same survivors.
 
 The mutant of ``det_output`` in which ``taken`` is never reset is caught by
 ``+case=reset_core``. When a core reset falls while ``taken`` is high, the flop
@@ -185,7 +185,7 @@ counts one place more than it has, so the fifteenth trailer of a round is
 written over a record that has not left, and the run fails at the first
 trailer out of order.
 
-Seven mutants survive the testbench at commit 8c3c7a7. Four of them only keep
+Seven mutants survive the testbench at commits 8c3c7a7 and 876b438. Four of them only keep
 the core clock stop open, which no port shows. The testbench may not reach
 inside the design, so the project's own clock stop check
 (``make own-clock-stop-rtl``, below) is their test. It was run on the sign-off

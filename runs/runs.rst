@@ -902,6 +902,50 @@ yet.
      - 35,604 placed
      - 0.715
      - 55.6%
+   * - layout-21 (release 1.3 RTL, 8 threads, outline sized from the netlist)
+     - cc8cbad
+     - final
+     - +0.969
+     - 0
+     - +0.064 (fast)
+     - 0
+     - not run
+     - not counted
+     - not measured
+     - not measured
+   * - layout-22 (layout-21 from the slew stage on, search at 1.08 ns)
+     - 546c111
+     - final
+     - +0.957
+     - 0
+     - +0.064 (fast)
+     - 0
+     - 0 (kit deck and extra rules, check-22)
+     - 35,827 placed
+     - 0.724
+     - not measured
+   * - signoff-25 (clean checkout, 14 threads, held outline)
+     - 876b438
+     - final
+     - -0.188
+     - -1.426
+     - +0.075 (fast)
+     - 0
+     - 0 (early-25, kit deck and extra rules)
+     - 35,932 placed
+     - not measured
+     - 56.0%
+   * - signoff-26 (signoff-25 continued from the third ECO round on)
+     - f869078
+     - sign-off
+     - +0.198
+     - 0
+     - +0.080 (fast)
+     - 0
+     - 0 (kit deck and extra rules)
+     - 35,945 placed
+     - 0.725
+     - 56.0%
 
 Rows cts-7 and grt-3 have propagated clocks, after repair at both corners,
 with placement and global-route parasitics. The global-route stage was still
@@ -999,6 +1043,21 @@ recorded in ``runs/release_1_2.rst``. The layout picture
 ``runs/pde_final.png`` is signoff-17's and signoff-19's (the same file), and
 ``runs/spare_cells.png`` is ``make spare-picture`` on the same database.
 
+Release 1.3 is laid out anew from the mended RTL. layout-21 and layout-22 ran
+in a clone of their own at 8 threads; check-22 is the sign-off run on
+layout-22's build, and cross-22 its crossing check again with the new
+crossing entry. fn-1 and fn-2 are the function checks at 8c3c7a7 and
+876b438. signoff-21 to signoff-24 were clean-checkout ``make signoff`` runs
+stopped when a later commit changed their inputs. signoff-25 is ``make
+signoff`` from a clean clone of commit 876b438 with an empty build folder at
+14 threads, stopped in its own checks after its timing report showed a setup
+failure, and early-25 the sign-off run on its build. signoff-26 is ``make
+signoff`` at commit f869078 in signoff-25's clone and build folder, which
+reran the stages from the new third ECO round on. They are recorded in
+``runs/release_1_3.rst``. The layout picture ``runs/pde_final.png`` is now
+signoff-26's, and ``runs/spare_cells.png`` is ``make spare-picture`` on the
+same database.
+
 The records below cover the runs that decided something.
 
 .. toctree::
@@ -1019,4 +1078,5 @@ The records below cover the runs that decided something.
    fourth_pass
    release_1_1
    release_1_2
+   release_1_3
    eco_trial

@@ -1,0 +1,208 @@
+Release 1.3 runs
+================
+
+Release 1.3 mends two defects at the pixel port of release 1.2 (specification,
+RTL freeze) and is laid out anew from that RTL in release 1.2's outline. The
+runs below led to it, in order. Each ``make signoff`` ran in a fresh clone with
+an empty build folder of its own, beside the source of the locked limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What ran
+     - Result
+   * - fn-1
+     - 8c3c7a7
+     - ``signoff run --only lock,design,bench,coverage,mutants -j 4``
+     - PASS: bench 16 of 16 (42 s of runs), coverage 1,448 of 1,448 lines and
+       777 of 777 branches, mutants 26 of 30 and 17 of 20
+   * - layout-21
+     - cc8cbad
+     - ``make gds views timing clocks cell-counts data-slew`` at 8 threads
+     - die 2,148.48 x 1,652.68 um (3.551 mm2); worst data slew 1.310 ns,
+       8 pins over 1.20 ns
+   * - layout-22
+     - 546c111
+     - the same clone and build, so the slew stage and the stages after it
+       ran again
+     - worst data slew 1.078 ns, none over 1.20 ns
+   * - check-22
+     - 546c111
+     - ``signoff run -j 6`` on layout-22's build, with a folder of its own
+     - ``SIGNOFF FAIL pde (not signed off): 26 passed; failed: rtl,
+       crossings, goals, record``
+   * - cross-22
+     - b187eeb
+     - ``signoff run --only crossings`` on layout-22's build
+     - PASS, 8 of 8 items
+   * - signoff-21 to signoff-24
+     - 8c3c7a7, 546c111, 4bc3b8e, b187eeb
+     - ``make signoff``
+     - each stopped once a later commit changed its inputs (in ``eco2``,
+       ``drt``, ``synth`` and ``drt``); no result
+   * - rtl-place-25
+     - 876b438
+     - ``signoff run --only rtl,equiv -D stage=3_place`` on signoff-25's
+       placed database
+     - see below
+   * - signoff-25
+     - 876b438
+     - ``make signoff`` at 14 threads
+     - see below
+
+Data transitions after the electrical ECO (layout-21, layout-22)
+----------------------------------------------------------------
+
+layout-21's ``make data-slew`` on the final database:
+
+.. code-block:: text
+
+   Data pins: 76166 at the slow corner
+       1.310 ns  u_dctacc.rdata[0]_reg/SCE                          net net13907
+       1.310 ns  ANTENNA_636/A                                      net net13907
+       1.307 ns  fanout2685/A                                       net net13907
+   FIGURE worst_data_slew_ns 1.310
+   Pins over 1.20 ns: 8
+
+The slew stage had found two nets over 1.20 ns on the routed database and
+buffered them. Routing them again raised net13907, a ``buf_1`` that drives
+eight scan-enable pins, from 1.163 ns on ``5_4_eco.odb`` to 1.307 ns on
+``5_5_slew.odb`` at the driver's output, with the driver's input unchanged
+(0.043 ns), so the change is in the net's load. Commit 546c111 makes the stage
+search with a transition limit of 1.08 ns (``SLEW_ECO_LIMIT``), 10% under the
+SDC's. layout-22 buffered 18 nets (net13907 among them), and its
+``make data-slew`` printed ``FIGURE worst_data_slew_ns 1.078`` and ``Pins
+over 1.20 ns: 0``.
+
+layout-22's timing (``make timing``): functional slow setup WNS +0.957 ns,
+hold +0.143 ns; functional fast +3.144 ns and +0.064 ns; shift slow +5.823
+ns and +0.143 ns; shift fast +7.446 ns and +0.064 ns; TNS 0 everywhere.
+
+The sign-off run on layout-22 (check-22)
+----------------------------------------
+
+check-22 passed 26 groups, the kit's DRC deck (1,840 s), LVS, gatesim (24 of
+24, 986 s), mutants and faults among them, and failed four:
+
+.. code-block:: text
+
+   FAIL  crossings    6 of 7 items passed, 140 s
+           fail reset/u_core_reset.u_release.q_reg: u_core_reset.u_release.q_reg to u_pix_fifo.accepted_reg: stage 1 of 2 (u_pix_fifo.accepted_reg) must feed one flip-flop of its own clock and nothing else, ...
+   FAIL  rtl          4 of 6 items passed, 1886 s
+           fail registers: 3 of 6793 registers' next states differ from the RTL: u_channel.cell_state[0], u_channel.cell_state[1], u_channel.flush_open
+           fail macros: 448 of 2270 macro inputs differ from the RTL: u_tree2.u_macro/A_BM[0], ...
+   FAIL  goals        2 of 3 items passed, 0 s
+           fail die_area_um2: 3.5507e+06 (at most 3.54e+06)
+   FAIL  record       14 of 17 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_rate_window_cycles
+
+* **crossings.** The core reset now clears ``pix_tready`` and ``accepted``
+  at once. The reset scheme takes only two-flop synchronizers, and these
+  two flops are not one. Their release is safe because ``u_core_released``,
+  the synchronizer of the same reset, holds both flops' D low for two more
+  ``clk_pix`` edges. Commit b187eeb lists the crossing with scheme
+  ``other`` and that reason, which the check prints as listed and not
+  verified; ``reset_core`` is its test. cross-22 passed with it.
+* **rtl.** ``flush_last``'s low five bits are always ones, synthesis made
+  them constants, and the RTL's five flops, with no partner in the netlist,
+  left the flush's end free in the proof. Through the core clock stop's
+  enable the difference reached the SRAM inputs. Commit 876b438 keeps the
+  width code instead (``flush_width``), so every flop has a partner.
+* **goals.** The floorplan stage sized the core from the larger netlist and
+  widened it by ten sites. Commit 4bc3b8e holds the core width of the
+  frozen outline (``CORE_WIDTH`` = 2,093.76 um, die 2,143.68 x 1,648.98 um).
+* **record.** The run was made without ``--record``; ``make signoff``
+  records the new figure.
+
+The placed database of the mended RTL (rtl-place-25)
+----------------------------------------------------
+
+Before routing, ``signoff run --only rtl,equiv -D stage=3_place`` on
+signoff-25's placed database passed both groups (``rtl 6 of 6 items passed,
+180 s``), so the ``flush_width`` change gives every RTL flop a partner.
+
+signoff-25: a setup failure after the second ECO round
+------------------------------------------------------
+
+signoff-25 built every stage from an empty folder at 14 threads (synth 124 s,
+place 160 s, cts 131 s, grt 347 s, drt 2,048 s, eco 1,073 s, eco2 745 s, slew
+593 s) and wrote its timing report with a setup failure at the slow corner:
+
+.. code-block:: text
+
+   setup WNS -0.188 TNS -1.426, hold WNS 0.133 TNS 0.000 ns
+
+   Startpoint: u_channel.cell_valid_reg
+   Endpoint: _36653__clone_8
+             (rising clock gating-check end-point clocked by clk_core)
+       8    0.152    0.254    0.361    6.685 ^ _36653__enable/X (sg13g2_buf_4)
+       2    0.111    0.703    0.669    7.367 ^ fanout13932/X (sg13g2_buf_1)
+       8    0.115    0.728    0.792    8.165 ^ fanout14224/X (sg13g2_buf_1)
+       6    0.141    0.892    0.714    9.201 ^ fanout13929/X (sg13g2_buf_1)
+       8    0.162    1.021    1.039   10.243 ^ fanout13461/X (sg13g2_buf_1)
+                                    -0.188   slack (VIOLATED)
+
+The second ECO round had started from +0.69 ns. The same path is at -0.188 ns
+on its own result (``5_4_eco.odb`` with its slow SPEF), so its rerouting made
+it, and the slew and mend stages do not time the design. The run was stopped
+in its own checks. Commit f869078 adds a third round of the same ECO
+(``eco3``) between the second round and the electrical ECO. Its repair
+reported ``final ... 0.222 ... _36653__clone_8/GATE`` before routing.
+
+early-25, the sign-off run on signoff-25's build with a folder of its own,
+was stopped after its ``drc`` group had passed (3 of 3 items, 2,573 s, the
+extra rules included), with lock, crossings (8 of 8), lvs, gatesim and ir
+among the groups passed before it.
+
+signoff-26
+----------
+
+``make signoff`` at commit f869078 in signoff-25's clone found the stages up
+to the second ECO round unchanged by the content of their inputs, and ran
+eco3 (693 s), slew (578 s, 1.08 ns search), mend (5 s) and finish (10 s),
+the hand-off set, the reports, the own checks (own-power 431 s) and the
+sign-off command with ``--record``. Its final database:
+
+.. code-block:: text
+
+   setup WNS 0.198 TNS 0.000, hold WNS 0.149 TNS 0.000 ns     func slow
+   setup WNS 2.963 TNS 0.000, hold WNS 0.080 TNS 0.000 ns     func fast
+   setup WNS 6.160 TNS 0.000, hold WNS 0.150 TNS 0.000 ns     shift slow
+   setup WNS 7.523 TNS 0.000, hold WNS 0.080 TNS 0.000 ns     shift fast
+   FIGURE worst_data_slew_ns 1.071
+   Pins over 1.20 ns: 0
+   PASS utilization: 56.0% of a 3.340 mm2 core, -0.0 points from the 56% target (limit 1.0)
+   PASS outline: die 2143.7 x 1649.0 um, 1.300:1, +0.00% from 1.30:1 landscape (limit 1%)
+   PASS gated flops: 6157 of 6198 flops (99.3%) behind a clock gate, target at least 90%
+   PASS idle power: 0.338 mW, 6.3% of full load (5.407 mW), limit 15%
+   PASS quarter power: 1.949 mW, 36.0% of full load (5.407 mW), limit 40%
+   own checks PASS
+
+Clocks (``make clocks``): ``clk_core`` 3.061 to 3.399 ns at the slow corner
+(mean 3.173, skew 0.338 ns), 1.907 to 2.124 ns typical (skew 0.217 ns),
+1.256 to 1.413 ns fast (skew 0.157 ns); the SRAMs lead the registers' mean by
+0.84 to 0.98 ns; ``clk_pix`` 1.352 to 1.408 ns (skew 0.056 ns).
+
+Clock power (``make clock-power``, typical corner, workload activity):
+2.874 mW in all. In the parts of the specification's clock power budget:
+port, stop and the registers ahead of it 0.199 mW (budget 0.25); trunk and
+SRAM branch 0.310 (0.35); tap to the coarse gates and the ungated registers
+0.531 (0.50); gates and clones 0.291 (0.30); trees below the gates 1.545
+(2.00).
+
+The sign-off run's last lines (signoff-26, 30 groups passed, among them
+drc with 862 rules of the main deck and the extra rules in 1,540 s, lvs, rtl,
+gatesim 24 of 24, mutants 26 of 30 and 17 of 20, crossings 8 of 8 with the
+core reset's clear listed and not verified, goals 3 of 3):
+
+.. code-block:: text
+
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_window_cycles=31 bench_rate_window_cycles=75.4 bench_pixel_stall_cycles=0 synth_cells=25174 die_area_um2=3.5349e+06 core_area_um2=3.3399e+06 cell_area_um2=7.2535e+05 wire_length_um=2.9057e+06 power_mw=5.4737 period_ns=8.333 setup_slack_ns=0.19772 hold_slack_ns=0.080357 timed_endpoints=27759 exceptions=16 excepted_endpoints=108 max_delays_ns=8.333
+   SIGNOFF PASS pde: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+``make signoff`` ended with status 0 after 62 minutes. Static IR drop 0.039%
+(VSS) and 0.043% (VDD). Not run for release 1.3: ``signoff run --release``,
+``make readback``, the kit's density deck and ``make eco-trial``.
