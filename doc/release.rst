@@ -154,9 +154,14 @@ Open items of release 1.3
   run gives 31 and the ``rate`` run 75.4, so both meet either figure.
 * The ``rate`` run measures the frame's average; the average over the
   peak's positions alone is not measured.
-* A frame that ends with no complete line after a flushed frame still makes
-  the next frame's first line wait: its end record waits for the previous
-  end record, and the pixels behind it wait in the FIFO. No run covers it.
+* A frame that ends inside its first line, within about ``0.6 W``
+  ``clk_pix`` cycles of the end of a frame whose last cell row is passed on,
+  makes the next frame's first line wait: its end waits for the previous end
+  record, and the beats behind it wait in the FIFO (specification, Frames).
+  short-1 measured 76 ``clk_pix`` cycles at ``W`` = 128 after a frame of one
+  beat (``runs/release_1_3.rst``). No case of the bench covers it, and
+  storing more than one frame's context would shorten the wait, not remove
+  it, since any number of such frames can follow each other.
 * A core reset while the FIFO is full (a model packet waiting) has no run of
   its own; ``reset_core`` asserts the reset with beats flowing.
 * The crossing check takes the core reset's direct clear of ``pix_tready``

@@ -267,7 +267,12 @@ number of complete cell rows (``lines >> 2``), a partial line or cell row is
 discarded, and the last block row of each octave is closed as at a normal end.
 Its windows are decided and its trailer is sent as usual, with the short-frame
 flag. The next frame is accepted without padding, so an early end costs the next
-frame nothing.
+frame nothing. A frame's end still waits for the end record of the frame before it,
+which follows the passing on of that frame's last cell row, about ``3 W`` core
+cycles (``0.6 W`` ``clk_pix`` cycles) after its end. So a frame that ends that soon,
+inside its first line, holds the next frame's first beats in the pixel FIFO until
+that record has left, and ``pix_tready`` is low once the FIFO is full: at
+``W`` = 128, after a frame of one beat, for 76 ``clk_pix`` cycles (run short-1).
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -411,7 +416,7 @@ Rate budget
 At 60 frames/s with 525 lines a frame, a line is 762 ``clk_pix`` cycles with 640
 active pixels, and ``clk_core`` runs at five times ``clk_pix``. The front end
 accepts one pixel every four core cycles or faster, so the pixel stream never
-waits for it.
+waits for it, except after a frame that ends inside its first line (`Frames`_).
 
 The three-slot ring sets the lanes' budget. Octave-0 block row ``k+1`` reuses the
 slot of block row ``k-2``, which is freed once window row ``8k-9`` has been

@@ -164,7 +164,10 @@ at a ``clk_pix`` edge while ``rst_core_n`` is low fails the run.
 ``RECORD_ALL`` cut by TUSER after 64 lines, the last of which has all its pixels
 but no TLAST, and 2,000 idle cycles, then a 256x64 frame, and a 128x64 frame
 whose TUSER beat follows the 256x64 frame's last beat in the next cycle. The size,
-the gains and the threshold change inside the frame before each start.
+the gains and the threshold change inside the frame before each start. No case
+puts a frame that ends inside its first line after a frame whose end passes on a
+cell row, which makes the frame after it wait (specification, Frames); short-1
+(``runs/release_1_3.rst``) measured that wait with a copy of the testbench.
 
 The ``idle`` case runs in test mode because its one small frame and long idle
 check nothing in functional mode that the other runs do not.

@@ -206,3 +206,27 @@ core reset's clear listed and not verified, goals 3 of 3):
 ``make signoff`` ended with status 0 after 62 minutes. Static IR drop 0.039%
 (VSS) and 0.043% (VDD). Not run for release 1.3: ``signoff run --release``,
 ``make readback``, the kit's density deck and ``make eco-trial``.
+
+A frame that ends inside its first line (short-1)
+-------------------------------------------------
+
+short-1 measured what a frame that ends soon after a flushed frame costs the
+frame after it, at commit 44a4d00 with Verilator. The stimulus came from the
+project's case generator (``model/gen_cases.py``, class ``Case``): the full
+model, frame size 128x128, records of every window; a frame of 64 complete
+lines, so that its end passes on cell row 15; then a frame of ``k`` beats of
+its first line and no TLAST; then a full 128x128 frame, each start by TUSER
+in the ``clk_pix`` cycle after the last beat before it. The testbench was a
+copy of ``tb/pde_tb.sv`` in which a beat that waits inside a frame is counted
+instead of failing the run. Every record matched the reference model.
+
+.. code-block:: text
+
+   k (beats of the short frame)      1    8   32   64   96
+   clk_pix cycles of pix_tready low  76   69   46   15    0
+   (inside the third frame's first line, after 17 beats had been taken)
+
+The short frame's end beat waits in the FIFO until the flushed frame's end
+record has left, about ``0.6 W`` ``clk_pix`` cycles after that frame's end,
+and the third frame's first beats wait behind it. The specification (Frames)
+states this wait. No case of the project's bench covers it.
