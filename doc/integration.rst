@@ -100,7 +100,7 @@ Balance your trees to the block's clock pins with the insertion delays below.
 The budget reference is the clock's mean arrival that the port budgets count
 from. The port registers are the registers on the stream ports' paths.
 
-.. list-table:: Clock arrival at the block's registers (ns, signoff-26, ``make clocks`` with extracted parasitics)
+.. list-table:: Clock arrival at the block's registers (ns, signoff-27, ``make clocks`` with extracted parasitics)
    :header-rows: 1
 
    * - Clock
@@ -198,7 +198,7 @@ reset synchronizers so that the reset pins reach every flop directly.
    * - Chain
      - Ports
      - Clock
-     - Flops (signoff-26)
+     - Flops (signoff-27)
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk_pix``
@@ -209,7 +209,7 @@ reset synchronizers so that the reset pins reach every flop directly.
      - 852 or 853 (853 in chains 2, 4, 6 and 7)
 
 The chains are cut by placement, so which of them holds 853 flops can change
-from one layout to the next. No chain inverts its data (signoff-26), so a bit
+from one layout to the next. No chain inverts its data (signoff-27), so a bit
 driven on ``scan_in`` appears unchanged on ``scan_out`` after as many shift cycles
 as the chain has flops. Against the shift clock's edge at the chain's registers,
 ``scan_in`` must change no earlier than that edge and settle within 10 ns of it,
@@ -245,7 +245,7 @@ crosses every 400 um.
 TopMetal2 over the block
 ------------------------
 
-The block draws nothing on TopVia2 or TopMetal2 (own check on the signoff-26
+The block draws nothing on TopVia2 or TopMetal2 (own check on the signoff-27
 GDS), so TopMetal2 over the block is yours, for your grid and, if you need
 them, your signals. Place TopVia2 only on the block's VDD and VSS straps. Your
 TopMetal2 must meet the kit's TM2.bR rule (5 um between lines where one is wider
@@ -300,7 +300,7 @@ channels, have none.
 .. figure:: ../runs/spare_cells.png
    :width: 100%
 
-   Spare clusters (white) on the final database of signoff-26. The SRAM comb
+   Spare clusters (white) on the final database of signoff-27. The SRAM comb
    is along the south edge.
 
 Every cell in the logic band lies within 291 um (Manhattan) of a cluster, and
@@ -380,11 +380,11 @@ Power
 
 The three power figures come from the netlist of the final database with the
 activity of the testbench's ``workload``, ``quarter`` and ``idle`` runs, at the
-typical corner with extracted typical parasitics (signoff-26, ``make own-checks``).
+typical corner with extracted typical parasitics (signoff-27, ``make own-checks``).
 The targets apply to the standard cells. The same figures, with their windows,
 are in ``pde_power.txt`` of the hand-off set.
 
-.. list-table:: Power (mW, typical corner, signoff-26)
+.. list-table:: Power (mW, typical corner, signoff-27)
    :header-rows: 1
 
    * - Run
@@ -411,13 +411,12 @@ are in ``pde_power.txt`` of the hand-off set.
 Not signed off
 --------------
 
-The block passes the installed sign-off command: signoff-26, ``make signoff``
-at the release's commit with the kit's extra DRC rules on, in the build folder
-of a clean checkout whose earlier stages had the same inputs, ends in SIGNOFF
-PASS (the release notes give the runs and what is still open). No
-``--release`` run was made for release 1.3. The
-following were not signed off, or rest on the kit's abstract views or on a
-typical-only model.
+The block passes the installed sign-off command: signoff-27, ``make signoff``
+from a clean checkout with an empty build folder and the kit's extra DRC rules
+on, ends in SIGNOFF PASS, and signoff-28, the ``--release`` run on its build
+with the lock compared, also ends in SIGNOFF PASS (the release notes give the runs and
+what is still open). The following were not signed off, or rest on the kit's
+abstract views or on a typical-only model.
 
 .. list-table::
    :header-rows: 1

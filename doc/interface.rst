@@ -275,7 +275,6 @@ Requests that meet
    * - Compressor write against a ``band_fetch`` read of COEF0 or COEF1
      - The write wins. The read is repeated in the next cycle and the lanes hold.
    * - Reset against a transfer
-     - See the reset table in the specification. No beat is accepted on
-       ``pix_*`` while the FIFO's write side is in reset. A core reset reaches the
-       write side through a synchronizer, two or three ``clk_pix`` edges after its
-       assertion, and beats accepted before then are dropped with the frame.
+     - See the reset table in the specification. Either reset drives
+       ``pix_tready`` low at once, so no beat is accepted on ``pix_*`` while
+       ``rst_pix_n`` or ``rst_core_n`` is low.

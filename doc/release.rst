@@ -37,7 +37,7 @@ same clock architecture and spare cells.
   after block row 11: 76 lane cycles a position (specification, Rate budget).
   The ``rate`` run sends a 640x480 frame at the 60 frames/s line timing with
   every window rejected after 61 trees and gives the stall figure:
-  no stall at 75.4 lane cycles a position (signoff-26). The locked goal for ``window_cycles`` stays at 77;
+  no stall at 75.4 lane cycles a position (signoff-27). The locked goal for ``window_cycles`` stays at 77;
   ``signoff/pending`` lists it as looser than the budget.
 * **The flow.** The floorplan holds the core width of the frozen outline
   (``CORE_WIDTH``), since the larger netlist would have widened the die to
@@ -57,6 +57,12 @@ the content of its inputs, ran the third round and the stages after it, the
 hand-off set, the reports and the own checks, and the sign-off command with
 ``--record``, the lock compared and the extra DRC rules on.
 
+``make signoff`` in a fresh clone of commit 44a4d00 (signoff-27), with an
+empty build folder, then built every stage again at 14 threads and came to
+the same figures, reports, layout picture and verdict with the lock left out, since
+its clone had none beside it. signoff-28 is the ``--release`` run on that
+build with the lock compared, and readback-28 reads its hand-off set back.
+
 .. list-table:: Release record
    :header-rows: 1
 
@@ -65,13 +71,17 @@ hand-off set, the reports and the own checks, and the sign-off command with
    * - Commit
      - f869078
    * - Build
-     - signoff-25 (clean checkout of 876b438, empty build folder, 14 threads,
-       94 minutes to its timing report), continued by signoff-26 at f869078
-       (the third ECO round on, 62 minutes)
+     - signoff-27: ``make signoff`` from a clean checkout of 44a4d00 (f869078
+       with its records), empty build folder, 14 threads, 109 minutes. Its
+       figures, reports and layout picture equal those of signoff-26, which
+       continued signoff-25's clean checkout of 876b438 at f869078
    * - Sign-off verdict
-     - ``SIGNOFF PASS pde: 30 passed; not applicable: frozen, rebuilt, levels, record`` (signoff-26, ``--record``, lock and goals compared, extra DRC rules on; ``drc`` 1,540 s, 862 rules, no marker). No ``--release`` run and no read-back of the hand-off set were made for release 1.3
+     - ``SIGNOFF PASS pde: 29 passed; not applicable: lock, frozen, rebuilt, levels, record`` (signoff-27, ``--record``, goals compared, extra DRC rules on; ``drc`` 1,232 s, 862 rules, no marker; no lock beside its clone). ``SIGNOFF PASS pde: 31 passed; not applicable: frozen, rebuilt, levels`` (signoff-28, ``--release`` on signoff-27's build, lock and record compared, extra DRC rules left out by the command at a release)
+   * - Hand-off set
+     - ``READBACK PASS: 57 passed, 0 failed`` (readback-28, ``make readback``
+       on signoff-27's build)
    * - Own checks
-     - ``own checks PASS`` in signoff-26
+     - ``own checks PASS`` in signoff-27
    * - Open sign-off items
      - ``signoff/pending`` holds one project row: the locked goal for
        ``window_cycles`` (77) is looser than the rate budget (76)
@@ -84,7 +94,7 @@ hand-off set, the reports and the own checks, and the sign-off command with
    * - Target
      - Specification or limit
      - Release 1.2 (signoff-19)
-     - Release 1.3 (signoff-26)
+     - Release 1.3 (signoff-27)
    * - Full-load standard-cell power
      - at most 5.9 mW
      - 5.340 mW, clock 2.847 mW (53%)
@@ -162,8 +172,10 @@ Open items of release 1.3
   beat (``runs/release_1_3.rst``). No case of the bench covers it, and
   storing more than one frame's context would shorten the wait, not remove
   it, since any number of such frames can follow each other.
-* A core reset while the FIFO is full (a model packet waiting) has no run of
-  its own; ``reset_core`` asserts the reset with beats flowing.
+* A core reset while the FIFO is full has no case in the bench;
+  ``reset_core`` asserts the reset with beats flowing. fifo-1 ran it outside
+  the bench, behind a padded short line and behind a waiting model packet,
+  and no beat was taken in reset (``runs/release_1_3.rst``).
 * The crossing check takes the core reset's direct clear of ``pix_tready``
   and ``accepted`` on its reason (scheme ``other``), not verified.
 * The twelve bench runs take 42 to 44 s together, over the 40 s that the
@@ -172,10 +184,11 @@ Open items of release 1.3
   draws 0.531 mW against 0.50 (release 1.2: 0.544); the cause found in
   release 1.2, the pixel clock's tree, was not traced further.
 * Seven mutants survive the testbench (verification guide).
-* The metal-only ECO trial runs on release 1.2's database only, and the
-  density deck was not run on release 1.3's GDS. The open items of release
-  1.2 on fill, spare cells in ch2 to ch4, antennas in the metal-only ECO and
-  the skew step stand.
+* The metal-only ECO trial runs on release 1.2's database only. The kit's
+  density deck on release 1.3's GDS (density-28) reports the 13 minimums
+  that release 1.2's did, since the block holds no fill. The open items of
+  release 1.2 on fill, spare cells in ch2 to ch4, antennas in the metal-only
+  ECO and the skew step stand.
 
 Release 1.2
 -----------

@@ -4,7 +4,9 @@ Release 1.3 runs
 Release 1.3 mends two defects at the pixel port of release 1.2 (specification,
 RTL freeze) and is laid out anew from that RTL in release 1.2's outline. The
 runs below led to it, in order. Each ``make signoff`` ran in a fresh clone with
-an empty build folder of its own, beside the source of the locked limits.
+an empty build folder of its own. Up to signoff-26 the clone stood beside the
+source of the locked limits; signoff-27's did not, so its ``lock`` group was
+not applicable, and signoff-28 compared the lock on the same build.
 
 .. list-table::
    :header-rows: 1
@@ -51,6 +53,43 @@ an empty build folder of its own, beside the source of the locked limits.
      - 876b438
      - ``make signoff`` at 14 threads
      - see below
+   * - signoff-26
+     - f869078
+     - ``make signoff`` in signoff-25's clone and build folder
+     - see below
+   * - signoff-27
+     - 44a4d00
+     - ``make signoff`` at 14 threads in a fresh clone with an empty build
+       folder, with no lock beside it
+     - see below
+   * - ci-27
+     - 44a4d00
+     - ``.ci/run`` in a fresh clone with an empty ``HOME``
+     - status 0 in 9 minutes: bench 16 of 16, coverage 3 of 3, mutants 2 of 2,
+       the early sign-off run (exceptions, constrained, sdc) and the
+       floorplan check (11 checks, 0 failed)
+   * - short-1
+     - 44a4d00
+     - a copy of the testbench that counts waits, on cases written for it
+     - see below
+   * - fifo-1
+     - 44a4d00
+     - core resets with the FIFO full, on a copy of the generator and the
+       testbench
+     - see below
+   * - signoff-28
+     - a35975b
+     - ``signoff run --release -j 8`` on signoff-27's build, with the lock
+       beside the clone and a folder of its own
+     - see below
+   * - readback-28
+     - a35975b
+     - ``make readback NUM_CORES=6`` on signoff-27's hand-off set
+     - ``READBACK PASS: 57 passed, 0 failed``
+   * - density-28
+     - a35975b
+     - the kit's density deck on signoff-27's GDS
+     - 13 rules below their minimum, as release 1.2 (see below)
 
 Data transitions after the electrical ECO (layout-21, layout-22)
 ----------------------------------------------------------------
@@ -207,6 +246,34 @@ core reset's clear listed and not verified, goals 3 of 3):
 (VSS) and 0.043% (VDD). Not run for release 1.3: ``signoff run --release``,
 ``make readback``, the kit's density deck and ``make eco-trial``.
 
+signoff-27
+----------
+
+``make signoff`` from a fresh clone of commit 44a4d00 (release 1.3's RTL and
+flow with its records) with an empty build folder at 14 threads: synth 91 s,
+place 209 s, cts 114 s, grt 297 s, drt 1,559 s, eco 736 s, eco2 572 s, eco3
+539 s, slew 448 s, mend 4 s, finish 8 s, then the hand-off set, the reports,
+the own checks (own-power 283 s) and the sign-off command with ``--record``;
+109 minutes in all, make status 0. Every figure, the timing reports of both
+modes at both corners, the clock and clock power reports and
+``runs/signoff.csv`` came out as signoff-26's, and its layout picture is the
+same file (same MD5 sum). The clone had no lock beside it. The run's last
+lines:
+
+.. code-block:: text
+
+   own checks PASS
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  drc          3 of 3 items passed, 1232 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 48 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_window_cycles=31 bench_rate_window_cycles=75.4 bench_pixel_stall_cycles=0 synth_cells=25174 die_area_um2=3.5349e+06 core_area_um2=3.3399e+06 cell_area_um2=7.2535e+05 wire_length_um=2.9057e+06 power_mw=5.4737 period_ns=8.333 setup_slack_ns=0.19772 hold_slack_ns=0.080357 timed_endpoints=27759 exceptions=16 excepted_endpoints=108 max_delays_ns=8.333
+   SIGNOFF PASS pde: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+
+The ``drc`` group ran 862 rules with the kit's extra rules on and found no
+marker. Static IR drop 0.039% (VSS) and 0.043% (VDD).
+
 A frame that ends inside its first line (short-1)
 -------------------------------------------------
 
@@ -230,3 +297,78 @@ The short frame's end beat waits in the FIFO until the flushed frame's end
 record has left, about ``0.6 W`` ``clk_pix`` cycles after that frame's end,
 and the third frame's first beats wait behind it. The specification (Frames)
 states this wait. No case of the project's bench covers it.
+
+Core resets with the FIFO full (fifo-1)
+---------------------------------------
+
+fifo-1 asserted ``rst_core_n`` alone while the FIFO was full, which no case of
+the bench does. A copy of the case generator added to ``reset_core``, after
+its six core resets under traffic, a 128x64 frame whose second line has one
+beat, which the front end pads, followed at once by the third line; the core
+reset fell a fraction of a ``clk_pix`` cycle after the third line's 17th beat
+was taken, with the next beats offered. A copy of the testbench printed
+``pix_tready`` at each assertion: it was low (the FIFO full) at every one of
+these. The run fails on any beat taken while ``rst_core_n`` is low.
+
+.. code-block:: text
+
+   RTL                              phases of clk_pix                 result
+   44a4d00                          0.04 0.2 0.4 0.6 0.8 0.97          BENCH PASS in each
+   44a4d00, pix_fifo cleared        0.04 0.2 0.4 0.6 0.8 0.97,         BENCH PASS in each
+   by rst_pix_n alone (the          and 0.97 at seeds 1, 2 and 3
+   release 1.2 clear), without
+   the six other core resets
+
+The release 1.2 clear took no beat in this state either: the write side sees
+the cleared read pointer through its synchronizer no sooner than the core
+reset's own synchronizer clears ``pix_tready``. With the FIFO full behind a
+model packet that waits for the lanes (a 128x64 frame with every leaf at -1
+and the threshold at -200, so that each window runs about 200 trees and gives no
+record, then the model packet's first 17 beats, then the reset at 0.5 of a
+cycle), 44a4d00's
+RTL also passed, with the waiting frame's trailer removed from the expected
+records by hand, since the reset takes it from the lanes. These cases are not
+in the bench.
+
+Hand-off set and release run of signoff-27's build
+--------------------------------------------------
+
+signoff-28 is ``signoff run signoff/pde.toml --release -j 8 --out`` a folder
+of its own on signoff-27's build, at commit a35975b (documents only after
+44a4d00), in the same clone with the lock beside it; 29 minutes. Its last
+lines, with the notes left out but for the one on the extra DRC rules:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  crossings    8 of 8 items passed, 74 s
+   PASS  drc          3 of 3 items passed, 603 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       19 of 19 items passed, 1007 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pde: 31 passed; not applicable: frozen, rebuilt, levels
+
+readback-28 (``make readback`` on the same build) read the hand-off set back:
+``READBACK PASS: 57 passed, 0 failed``, with functional setup +0.1977 ns at
+the slow corner and hold +0.0804 ns at the fast corner from the resolved SDC
+on the netlist, as on the database, and every Liberty arc within its
+tolerance of the block's own timing.
+
+density-28 ran the kit's density deck on signoff-27's GDS
+(``run_drc.py --density_only --density_thr=4``, top cell ``pde``, 412 s). The
+block holds no fill, and as in release 1.2 it reports 13 rules below their
+minimum and none over a maximum:
+
+.. code-block:: text
+
+   AFil.g   Activ       31.22 %  (at least 35)
+   M1.j     Metal1      25.51 %  (at least 35)
+   M2.j     Metal2      18.46 %  (at least 35)
+   M3.j     Metal3      19.91 %  (at least 35)
+   M4.j     Metal4      18.51 %  (at least 35)
+   M5.j     Metal5       5.87 %  (at least 35)
+   TM1.c    TopMetal1    8.44 %  (at least 25)
+   TM2.c    TopMetal2    0.00 %  (at least 25)
+   windows under 25% (M1Fil.h to M5Fil.h): Metal1 5, Metal2 15, Metal3 15, Metal4 15, Metal5 20
+   GatPoly  23.42 %  (at least 15), passes

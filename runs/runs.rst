@@ -946,6 +946,17 @@ yet.
      - 35,945 placed
      - 0.725
      - 56.0%
+   * - signoff-27 (clean checkout, 14 threads)
+     - 44a4d00
+     - sign-off
+     - +0.198
+     - 0
+     - +0.080 (fast)
+     - 0
+     - 0 (kit deck and extra rules)
+     - 35,945 placed
+     - 0.725
+     - 56.0%
 
 Rows cts-7 and grt-3 have propagated clocks, after repair at both corners,
 with placement and global-route parasitics. The global-route stage was still
@@ -1053,10 +1064,15 @@ signoff`` from a clean clone of commit 876b438 with an empty build folder at
 14 threads, stopped in its own checks after its timing report showed a setup
 failure, and early-25 the sign-off run on its build. signoff-26 is ``make
 signoff`` at commit f869078 in signoff-25's clone and build folder, which
-reran the stages from the new third ECO round on. They are recorded in
-``runs/release_1_3.rst``. The layout picture ``runs/pde_final.png`` is now
-signoff-26's, and ``runs/spare_cells.png`` is ``make spare-picture`` on the
-same database.
+reran the stages from the new third ECO round on. signoff-27 is ``make
+signoff`` from a clean clone of commit 44a4d00 with an empty build folder at
+14 threads, signoff-28 the ``--release`` run on its build, readback-28 and
+density-28 the read-back and the kit's density deck on its hand-off set, and
+ci-27 ``.ci/run`` at 44a4d00. short-1 and fifo-1 are testbench runs outside
+the bench. They are recorded in ``runs/release_1_3.rst``. The layout picture
+``runs/pde_final.png`` is signoff-26's and signoff-27's (the same file), and
+``runs/spare_cells.png`` is ``make spare-picture`` on either database (the
+same file).
 
 The records below cover the runs that decided something.
 
