@@ -176,9 +176,9 @@ Coverage and mutants
 --------------------
 
 All runs together reach every line and branch of the RTL (1,448 lines and 777
-branches, sign-off coverage at commits 8c3c7a7 and 876b438). At both commits
-the sign-off mutant check catches 26 of 30 mutants over all modules and 17 of
-20 in control logic, with the same survivors.
+branches, sign-off coverage at commits 8c3c7a7, 876b438 and 44a4d00). At
+these commits the sign-off mutant check catches 26 of 30 mutants over all
+modules and 17 of 20 in control logic, with the same survivors.
 
 The mutant of ``det_output`` in which ``taken`` is never reset is caught by
 ``+case=reset_core``. When a core reset falls while ``taken`` is high, the flop
@@ -188,13 +188,15 @@ counts one place more than it has, so the fifteenth trailer of a round is
 written over a record that has not left, and the run fails at the first
 trailer out of order.
 
-Seven mutants survive the testbench at commits 8c3c7a7 and 876b438. Four of them only keep
+Seven mutants survive the testbench at commits 8c3c7a7, 876b438 and 44a4d00. Four of them only keep
 the core clock stop open, which no port shows. The testbench may not reach
 inside the design, so the project's own clock stop check
-(``make own-clock-stop-rtl``, below) is their test. It was run on the sign-off
-tool's mutated netlist with each survivor switched on at commit 3cff730, where
-the draw numbered mutants 28, 111 and 96 as 29, 110 and 95 (the same changes).
-It has not been run again on the draw of 8c3c7a7:
+(``make own-clock-stop-rtl``, below) is their test. stopmut-27 ran it on the
+sign-off tool's mutated netlist of signoff-27 (commit 44a4d00, the draw that
+8c3c7a7 and 876b438 had), with each survivor switched on by
+``+signoff_mutant=N`` and the idle run as in the own check; the run at commit
+3cff730, whose draw numbered 28, 111 and 96 as 29, 110 and 95, gave the same
+results:
 
 .. list-table::
    :header-rows: 1
@@ -223,6 +225,9 @@ It has not been run again on the draw of 8c3c7a7:
    * - 96: ``group_done`` stuck at 0 in the scheduler's group start
      - pass
      - pass, 2 of 93,319 edges passed
+   * - 101: ``start_load`` inverted as the load of ``cell_threshold``
+     - pass
+     - pass, 2 of 93,357 edges passed
 
 Mutants 111, 96 and 101 cannot be seen at the ports under the specification,
 so none has a run:

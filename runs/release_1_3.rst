@@ -77,6 +77,11 @@ not applicable, and signoff-28 compared the lock on the same build.
      - core resets with the FIFO full, on a copy of the generator and the
        testbench
      - see below
+   * - stopmut-27
+     - 44a4d00
+     - the core clock stop check (idle run, limit 2%) on signoff-27's mutated
+       netlist, once without a mutant and once for each survivor
+     - see the verification guide, Coverage and mutants
    * - signoff-28
      - a35975b
      - ``signoff run --release -j 8`` on signoff-27's build, with the lock
@@ -372,3 +377,23 @@ minimum and none over a maximum:
    TM2.c    TopMetal2    0.00 %  (at least 25)
    windows under 25% (M1Fil.h to M5Fil.h): Metal1 5, Metal2 15, Metal3 15, Metal4 15, Metal5 20
    GatPoly  23.42 %  (at least 15), passes
+
+The clock stop check on the mutants (stopmut-27)
+------------------------------------------------
+
+The clock stop testbench (``tb/clock_stop_tb.sv`` on ``tb/pde_tb.sv``) was
+built with Verilator on the files of the sign-off command's mutant bench in
+signoff-27's working folder (its mutated netlist and models), with
+``-DNETLIST``, and run with ``+case=idle +limit_pct=2`` and
+``+signoff_mutant=N``:
+
+.. code-block:: text
+
+   none  BENCH PASS  CLOCK STOP PASS 2 of 93357 core clock edges passed the stop
+   8     BENCH PASS  CLOCK STOP FAIL 93357 of 93357
+   10    BENCH PASS  CLOCK STOP FAIL 93357 of 93357
+   12    BENCH PASS  CLOCK STOP FAIL 93357 of 93357
+   28    BENCH PASS  CLOCK STOP FAIL 93357 of 93357
+   96    BENCH PASS  CLOCK STOP PASS 2 of 93319
+   101   BENCH PASS  CLOCK STOP PASS 2 of 93357
+   111   BENCH PASS  CLOCK STOP PASS 2 of 93357
