@@ -28,7 +28,8 @@ that covers it.
      - ``reset_pix``, ``reset_core``, ``reset_both`` (with ``+sweep``): no beat
        accepted in reset, none replayed, a beat in the first cycle after release.
        ``reset_core`` also asserts ``rst_core_n`` alone at six phases of
-       ``clk_pix`` with a beat offered in every cycle
+       ``clk_pix`` with a beat offered in every cycle, and twice with the
+       FIFO full
    * - DR2
      - A model packet right after a frame's last line rewrites the tree table
        while about 1,714 positions of that frame are still undecided. A register

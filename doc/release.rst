@@ -31,7 +31,7 @@ same clock architecture and spare cells.
   to three beats completed after ``rst_core_n`` fell and were dropped. Either
   reset now clears both at once, and their release still waits for the
   synchronizer. ``reset_core`` asserts ``rst_core_n`` alone at six phases of
-  ``clk_pix`` with beats offered. The crossing check takes this clear as
+  ``clk_pix`` with beats offered, and twice with the FIFO full. The crossing check takes this clear as
   listed with its reason and not verified.
 * **A run at the rate budget.** The rate budget is now derived from the peak
   after block row 11: 76 lane cycles a position (specification, Rate budget).
@@ -172,10 +172,11 @@ Open items of release 1.3
   beat (``runs/release_1_3.rst``). No case of the bench covers it, and
   storing more than one frame's context would shorten the wait, not remove
   it, since any number of such frames can follow each other.
-* A core reset while the FIFO is full has no case in the bench;
-  ``reset_core`` asserts the reset with beats flowing. fifo-1 ran it outside
-  the bench, behind a padded short line and behind a waiting model packet,
-  and no beat was taken in reset (``runs/release_1_3.rst``).
+* ``reset_core`` asserts a core reset with the FIFO full only behind a
+  padded short line, twice. Behind a waiting model packet it was run once,
+  outside the bench (fifo-1), and no beat was taken in reset. Neither case
+  fails with release 1.2's clear (``runs/release_1_3.rst``), so the bench
+  has no case that only the mended clear passes with the FIFO full.
 * The crossing check takes the core reset's direct clear of ``pix_tready``
   and ``accepted`` on its reason (scheme ``other``), not verified.
 * The twelve bench runs take 42 to 44 s together, over the 40 s that the

@@ -157,8 +157,12 @@ Between its mid-line reset and the reload of the model, ``reset_core`` asserts
 ``rst_core_n`` alone six more times with a beat offered in every ``clk_pix``
 cycle: in mid-line, after the first two beats of a register packet, and after the
 first two beats of a frame, each place at two phases (0.04, 0.2, 0.4, 0.6, 0.8 and
-0.97 of a ``clk_pix`` cycle after the last beat taken). In every run, a beat taken
-at a ``clk_pix`` edge while ``rst_core_n`` is low fails the run.
+0.97 of a ``clk_pix`` cycle after the last beat taken). Two more follow with the
+FIFO full, at 0.2 and 0.8 of a cycle: a 128x64 frame's second line has one beat,
+which the front end pads, and the third line follows at once, so that its 17th
+beat fills the FIFO. The run fails if ``pix_tready`` is not low when such a
+reset is asserted. In every run, a beat taken at a ``clk_pix`` edge while
+``rst_core_n`` is low fails the run.
 
 ``config`` ends with three frame starts under the watch: a 128x128 frame with
 ``RECORD_ALL`` cut by TUSER after 64 lines, the last of which has all its pixels

@@ -46,6 +46,8 @@ IDLE_LINES = 4
 
 RESET_LENGTH = 8
 FLOW_RESET_PHASES = (0.04, 0.2, 0.4, 0.6, 0.8, 0.97)
+FULL_RESET_PHASES = (0.2, 0.8)
+FULL_FIFO_BEATS = 17
 DRAIN_RESET_IDLES = (70, 71, 72, 73)
 TRAILER_BURST = 16
 CORE_PER_PIXEL_CLOCK = 5
@@ -56,9 +58,11 @@ GROUP_OVERHEAD = 16
 @dataclasses.dataclass(frozen=True)
 class FlowReset:
     """rst_core_n alone, asserted a fraction of a clk_pix cycle after the last beat was
-    taken while the following beats are offered without a break."""
+    taken while the following beats are offered without a break. With full set, the
+    FIFO must be full at the assertion (pix_tready low), or the run fails."""
     phase: float
     cycles: int = RESET_LENGTH
+    full: bool = False
 
 
 @dataclasses.dataclass(frozen=True)
@@ -83,9 +87,9 @@ def stimulus_word(operation):
         return (OP_READY << 28) | (operation.mode << 24)
     if isinstance(operation, FlowReset):
         phase = round(operation.phase * 256)
-        if not 0 < phase < 256 or not 0 < operation.cycles < 1 << 20:
+        if not 0 < phase < 256 or not 0 < operation.cycles < 1 << 19:
             raise ValueError(f"{operation} does not fit its fields")
-        return (OP_FLOW_RESET << 28) | (phase << 20) | operation.cycles
+        return (OP_FLOW_RESET << 28) | (phase << 20) | (int(operation.full) << 19) | operation.cycles
     if isinstance(operation, Watch):
         return (OP_WATCH << 28) | int(operation.on)
     raise TypeError(operation)
@@ -305,6 +309,16 @@ def flow_resets(case):
             case.add(beats[:last_taken + 1])
             case.add([FlowReset(next(phases))])
             case.add(beats[last_taken + 1:])
+
+    # With the FIFO full: the front end pads a line of one beat, while the next line's
+    # beats follow at once and fill the FIFO
+    beats = model.size_packet(128, 64) + model.frame_beats([lines[0], lines[1][:1]], SMALL_BLANKING) \
+        + model.frame_beats([lines[2]], start=False)
+    last_taken = 4 + 128 + 1 + FULL_FIFO_BEATS - 1
+    for phase in FULL_RESET_PHASES:
+        case.add(beats[:last_taken + 1])
+        case.add([FlowReset(phase, full=True)])
+        case.add(beats[last_taken + 1:])
 
 
 def reset_core(case):
@@ -527,7 +541,7 @@ def decode_stimulus(word):
     if op == OP_READY:
         return model.Ready((word >> 24) & 0xF)
     if op == OP_FLOW_RESET:
-        return model.Reset(model.RESET_CORE, word & 0xFFFFF)
+        return model.Reset(model.RESET_CORE, word & 0x7FFFF)
     if op == OP_WATCH:
         return Watch(bool(word & 1))
     if op == OP_END:

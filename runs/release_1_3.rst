@@ -332,8 +332,12 @@ and the threshold at -200, so that each window runs about 200 trees and gives no
 record, then the model packet's first 17 beats, then the reset at 0.5 of a
 cycle), 44a4d00's
 RTL also passed, with the waiting frame's trailer removed from the expected
-records by hand, since the reset takes it from the lanes. These cases are not
-in the bench.
+records by hand, since the reset takes it from the lanes. The padded-line case
+joined ``reset_core`` afterwards at phases 0.2 and 0.8, with a check that
+``pix_tready`` is low at the assertion; with one beat fewer before the reset
+that check failed (``pix_tready is not low at a core reset that the stimulus
+places with the FIFO full``), as it should. The model-packet case is not in the
+bench.
 
 Hand-off set and release run of signoff-27's build
 --------------------------------------------------

@@ -582,7 +582,7 @@ module pde_tb;
             fail($sformatf("stimulus line %0d sets det_tready behaviour %0d", index + 1, word[27:24]));
           ready_mode = int'(word[27:24]);
         end
-        STIM_FLOW_RESET: flow_reset(int'(word[27:20]), int'(word[19:0]));
+        STIM_FLOW_RESET: flow_reset(int'(word[27:20]), int'(word[18:0]), word[19]);
         STIM_WATCH: begin
           watching = word[0];
           $display("%10.1f us  a beat that waits inside a frame %s", $realtime / 1000.0,
@@ -764,7 +764,7 @@ module pde_tb;
   end
 
   // Core resets under traffic
-  task automatic flow_reset(input int phase, input int length);
+  task automatic flow_reset(input int phase, input int length, input bit full);
     real offset;
     offset = real'(phase) * pix_period / 256.0;
     if (flowing_reset) begin
@@ -781,9 +781,11 @@ module pde_tb;
     fork
       begin
         #(pix_edge_time + offset - $realtime);
+        if (full && pix_tready !== 1'b0)
+          fail("pix_tready is not low at a core reset that the stimulus places with the FIFO full");
         assert_resets(2'b10);
-        $display("%10.1f us  rst_core_n asserted %0.2f clk_pix cycles after a beat was taken, for %0d clk_pix cycles, beats offered",
-                 $realtime / 1000.0, real'(phase) / 256.0, length);
+        $display("%10.1f us  rst_core_n asserted %0.2f clk_pix cycles after a beat was taken, for %0d clk_pix cycles, beats offered%s",
+                 $realtime / 1000.0, real'(phase) / 256.0, length, full ? ", the FIFO full" : "");
         #(length * pix_period);
         @(posedge clk_pix);
         #(DRIVE_DELAY);

@@ -31,7 +31,8 @@ architecture and the spare cells of release 1.2 (commit 77dcbcf,
   once by either reset, so no beat completes while `rst_core_n` is low; their
   release still waits for the core reset's synchronizer into `clk_pix`.
   `reset_core` asserts `rst_core_n` alone at six phases of `clk_pix` with
-  beats offered and fails on a beat taken in reset. The crossing check takes
+  beats offered, and twice with the FIFO full, and fails on a beat taken in
+  reset. The crossing check takes
   this clear as listed with its reason and not verified (scheme `other` in
   `signoff/pde.toml`);
 - the rate budget: 76 lane cycles a window position, derived from the peak
