@@ -414,7 +414,8 @@ Not signed off
 The block passes the installed sign-off command: signoff-27, ``make signoff``
 from a clean checkout with an empty build folder and the kit's extra DRC rules
 on, ends in SIGNOFF PASS, and signoff-28, the ``--release`` run on its build
-with the lock compared, also ends in SIGNOFF PASS (the release notes give the runs and
+with the lock compared, also ends in SIGNOFF PASS, as does signoff-29, ``make
+signoff`` on the same build after the testbench's last change (the release notes give the runs and
 what is still open). The following were not signed off, or rest on the kit's
 abstract views or on a typical-only model.
 

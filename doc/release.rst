@@ -62,6 +62,10 @@ empty build folder, then built every stage again at 14 threads and came to
 the same figures, reports, layout picture and verdict with the lock left out, since
 its clone had none beside it. signoff-28 is the ``--release`` run on that
 build with the lock compared, and readback-28 reads its hand-off set back.
+Commit 0358bd7 adds two core resets with the FIFO full to the testbench, and
+``make signoff`` at 0358bd7 in the same clone and build folder (signoff-29)
+rebuilt no stage and ran the own checks and the sign-off command again, with
+the lock compared.
 
 .. list-table:: Release record
    :header-rows: 1
@@ -76,7 +80,7 @@ build with the lock compared, and readback-28 reads its hand-off set back.
        figures, reports and layout picture equal those of signoff-26, which
        continued signoff-25's clean checkout of 876b438 at f869078
    * - Sign-off verdict
-     - ``SIGNOFF PASS pde: 29 passed; not applicable: lock, frozen, rebuilt, levels, record`` (signoff-27, ``--record``, goals compared, extra DRC rules on; ``drc`` 1,232 s, 862 rules, no marker; no lock beside its clone). ``SIGNOFF PASS pde: 31 passed; not applicable: frozen, rebuilt, levels`` (signoff-28, ``--release`` on signoff-27's build, lock and record compared, extra DRC rules left out by the command at a release)
+     - ``SIGNOFF PASS pde: 29 passed; not applicable: lock, frozen, rebuilt, levels, record`` (signoff-27, ``--record``, goals compared, extra DRC rules on; ``drc`` 1,232 s, 862 rules, no marker; no lock beside its clone). ``SIGNOFF PASS pde: 31 passed; not applicable: frozen, rebuilt, levels`` (signoff-28, ``--release`` on signoff-27's build, lock and record compared, extra DRC rules left out by the command at a release). ``SIGNOFF PASS pde: 30 passed; not applicable: frozen, rebuilt, levels, record`` (signoff-29 at 0358bd7 on the same build, lock compared, extra DRC rules on)
    * - Hand-off set
      - ``READBACK PASS: 57 passed, 0 failed`` (readback-28, ``make readback``
        on signoff-27's build)

@@ -180,7 +180,7 @@ Coverage and mutants
 --------------------
 
 All runs together reach every line and branch of the RTL (1,448 lines and 777
-branches, sign-off coverage at commits 8c3c7a7, 876b438 and 44a4d00). At
+branches, sign-off coverage at commits 8c3c7a7, 876b438, 44a4d00 and 0358bd7). At
 these commits the sign-off mutant check catches 26 of 30 mutants over all
 modules and 17 of 20 in control logic, with the same survivors.
 
@@ -192,7 +192,7 @@ counts one place more than it has, so the fifteenth trailer of a round is
 written over a record that has not left, and the run fails at the first
 trailer out of order.
 
-Seven mutants survive the testbench at commits 8c3c7a7, 876b438 and 44a4d00. Four of them only keep
+Seven mutants survive the testbench at commits 8c3c7a7, 876b438, 44a4d00 and 0358bd7. Four of them only keep
 the core clock stop open, which no port shows. The testbench may not reach
 inside the design, so the project's own clock stop check
 (``make own-clock-stop-rtl``, below) is their test. stopmut-27 ran it on the

@@ -82,6 +82,17 @@ not applicable, and signoff-28 compared the lock on the same build.
      - the core clock stop check (idle run, limit 2%) on signoff-27's mutated
        netlist, once without a mutant and once for each survivor
      - see the verification guide, Coverage and mutants
+   * - signoff-29
+     - 0358bd7
+     - ``make signoff`` in signoff-27's clone and build folder, with the lock
+       beside it
+     - see below
+   * - ci-28
+     - 0358bd7
+     - ``.ci/run`` in a fresh clone beside the lock, with an empty ``HOME``
+     - status 0 in 9 minutes: lock 3 of 3, bench 16 of 16, coverage 3 of 3,
+       mutants 2 of 2 with the seven survivors of signoff-27, the early
+       sign-off run and the floorplan check (11 checks, 0 failed)
    * - signoff-28
      - a35975b
      - ``signoff run --release -j 8`` on signoff-27's build, with the lock
@@ -401,3 +412,26 @@ signoff-27's working folder (its mutated netlist and models), with
    96    BENCH PASS  CLOCK STOP PASS 2 of 93319
    101   BENCH PASS  CLOCK STOP PASS 2 of 93357
    111   BENCH PASS  CLOCK STOP PASS 2 of 93357
+
+signoff-29
+----------
+
+Commit 0358bd7 adds two core resets with the FIFO full to ``reset_core``
+(fifo-1 above) and changes only the testbench, the case generator, the case
+files and documents after 44a4d00. ``make signoff`` at 0358bd7 in
+signoff-27's clone and build folder, with the lock now beside the clone,
+found every stage unchanged by the content of its inputs, ran the reports,
+the own checks and the sign-off command with ``--record`` again, and ended
+with make status 0 after 33 minutes. ``runs/signoff.csv`` did not change.
+
+.. code-block:: text
+
+   own checks PASS
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 22 s
+   PASS  mutants      2 of 2 items passed, 451 s
+   PASS  drc          3 of 3 items passed, 1314 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 58 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pde: 30 passed; not applicable: frozen, rebuilt, levels, record

@@ -1068,7 +1068,8 @@ reran the stages from the new third ECO round on. signoff-27 is ``make
 signoff`` from a clean clone of commit 44a4d00 with an empty build folder at
 14 threads, signoff-28 the ``--release`` run on its build, readback-28 and
 density-28 the read-back and the kit's density deck on its hand-off set, and
-ci-27 ``.ci/run`` at 44a4d00. short-1, fifo-1 and stopmut-27 are testbench runs outside
+ci-27 ``.ci/run`` at 44a4d00. signoff-29 is ``make signoff`` at 0358bd7 on
+signoff-27's build and ci-28 ``.ci/run`` at 0358bd7. short-1, fifo-1 and stopmut-27 are testbench runs outside
 the bench. They are recorded in ``runs/release_1_3.rst``. The layout picture
 ``runs/pde_final.png`` is signoff-26's and signoff-27's (the same file), and
 ``runs/spare_cells.png`` is ``make spare-picture`` on either database (the

@@ -12,7 +12,7 @@ SRAM macros and about 30,000 placed standard cells.
 
 ![Routed design of release 1.3 (signoff-27): seven rotated SRAM strips in a comb along the south edge, LUMA in the north-west, logic above the comb](runs/pde_final.png)
 
-Release 1.3 is commit f869078. `make signoff` from a clean checkout of commit 44a4d00 (release 1.3's RTL and flow with its records), with an empty build folder, at 14 threads (signoff-27), built every stage, ran the own checks (`own checks PASS`) and the sign-off run with the kit's extra DRC rules on and `--record`, ended with make status 0 after 109 minutes and printed `SIGNOFF PASS pde: 29 passed; not applicable: lock, frozen, rebuilt, levels, record`; its clone had no lock beside it. `signoff run --release` on its build with the lock compared (signoff-28) printed `SIGNOFF PASS pde: 31 passed; not applicable: frozen, rebuilt, levels`, and `make readback` on its hand-off set (readback-28) printed `READBACK PASS: 57 passed, 0 failed`. signoff-27's figures, reports and layout picture equal those of signoff-26, the earlier `make signoff` at f869078 that continued a clean checkout of 876b438. The runs are recorded in
+Release 1.3 is commit f869078. `make signoff` from a clean checkout of commit 44a4d00 (release 1.3's RTL and flow with its records), with an empty build folder, at 14 threads (signoff-27), built every stage, ran the own checks (`own checks PASS`) and the sign-off run with the kit's extra DRC rules on and `--record`, ended with make status 0 after 109 minutes and printed `SIGNOFF PASS pde: 29 passed; not applicable: lock, frozen, rebuilt, levels, record`; its clone had no lock beside it. `signoff run --release` on its build with the lock compared (signoff-28) printed `SIGNOFF PASS pde: 31 passed; not applicable: frozen, rebuilt, levels`, and `make readback` on its hand-off set (readback-28) printed `READBACK PASS: 57 passed, 0 failed`. signoff-27's figures, reports and layout picture equal those of signoff-26, the earlier `make signoff` at f869078 that continued a clean checkout of 876b438. Commit 0358bd7 then added two core resets with the FIFO full to the testbench; `make signoff` at 0358bd7 in signoff-27's clone and build folder, with the lock beside it (signoff-29), found no stage changed by the content of its inputs, ran the own checks and the sign-off run again, ended with make status 0 after 33 minutes and printed `SIGNOFF PASS pde: 30 passed; not applicable: frozen, rebuilt, levels, record`. The runs are recorded in
 `runs/release_1_3.rst`. Release 1.3 keeps the outline, the clock
 architecture and the spare cells of release 1.2 (commit 77dcbcf,
 `runs/release_1_2.rst`) and changes:
@@ -67,8 +67,8 @@ release 1.3.
 ## Targets and results
 
 Figures are from signoff-27, the `make signoff` from a clean checkout of
-commit 44a4d00, and from the own checks, timing, clock and cell count reports
-of the same run, at the slow corner with extracted parasitics unless a row says
+commit 44a4d00 (signoff-29 at 0358bd7 on the same build gave the same), and
+from the own checks, timing, clock and cell count reports of the same run, at the slow corner with extracted parasitics unless a row says
 otherwise. Run records are in `runs/`.
 
 | Target | Specification | Result | Run |
@@ -135,7 +135,7 @@ its case generator need Python 3 with NumPy.
 | `python3 model/gen_cases.py` | Writes `tests/cases/` from the reference model |
 
 CI runs `.ci/run`, which installs its packages and calls `make ci`
-(ci-27: status 0 in 9 minutes at commit 44a4d00, in a fresh clone with an
+(ci-28: status 0 in 9 minutes at commit 0358bd7, in a fresh clone with an
 empty `HOME`).
 
 ## Contents
