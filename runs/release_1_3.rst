@@ -273,13 +273,12 @@ the own checks (own-power 283 s) and the sign-off command with ``--record``;
 109 minutes in all, make status 0. Every figure, the timing reports of both
 modes at both corners, the clock and clock power reports and
 ``runs/signoff.csv`` came out as signoff-26's, and its layout picture is the
-same file (same MD5 sum). The clone had no lock beside it. The run's last
+same file (same MD5 sum). The clone had no lock beside it. A selection of the run's last
 lines:
 
 .. code-block:: text
 
    own checks PASS
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  drc          3 of 3 items passed, 1232 s
    PASS  goals        3 of 3 items passed, 0 s
    PASS  faults       8 of 8 items passed, 48 s
