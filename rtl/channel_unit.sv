@@ -81,9 +81,22 @@ module channel_unit (
   logic [15:0] next_threshold;
   logic        next_record_all;
   logic        next_model_valid;
+  logic [2:0]  next_width_code;
+  logic [15:0] later_frame_no;
+  logic [15:0] later_threshold;
+  logic        later_record_all;
+  logic        later_model_valid;
+  logic [2:0]  later_width_code;
+  logic [1:0]  start_count;
   logic        start_pending;
+  logic        start_push;
   logic        ending;
   logic        start_load;
+  logic        end_queued;
+  logic [7:0]  queued_flags;
+  logic        queue_end;
+  logic        end_handover;
+  logic        mark_pending;
 
   // Pixel engine
   logic [9:0]  x;
@@ -105,6 +118,7 @@ module channel_unit (
   logic        take_pixel;
   logic        take_end;
   logic        advance;
+  logic        drained;
   logic        open_ok;
 
   // Gradient pipeline
@@ -223,7 +237,7 @@ module channel_unit (
   // Gate the unit's clock a cycle ahead
   assign busy = valid1 | valid2 | valid3 | job_valid | (cell_state != CELL_IDLE) | emit_valid
               | emit_pending | (emit_state != EMIT_IDLE) | cell_valid | row2_read | (row1_return != 3'd0)
-              | start_pending | ending;
+              | start_pending | ending | end_queued | mark_pending;
 
   // Keep the gate open in reset. A reset that is low from power-up has no falling
   // edge, so the flops behind the gate see it only on clock edges.
@@ -248,13 +262,19 @@ module channel_unit (
   assign last_group = {width_code, 4'd0} - 7'd1;
 
   // Accept a first pixel once the previous frame's pixels are through the pipeline.
-  // Its cell row flush and end record overlap the new frame's first lines, so a frame
-  // end waits instead until the previous end record has left and the start is out.
-  assign open_ok = ~valid1 & ~valid2 & ~valid3 & ~job_valid & ~start_pending;
+  // Its cell row flush and end record overlap the new frame's first lines. A second
+  // start can wait behind a frame whose end is queued.
+  assign drained = ~valid1 & ~valid2 & ~valid3 & ~job_valid;
+  assign open_ok = drained & (~start_pending | (end_queued & ~start_count[1]));
   assign advance = ~(valid3 & last3 & job_valid);
   assign take_pixel = active & px_valid & ~px_kind & advance & (~px_sof | open_ok);
-  assign take_end = active & px_valid & px_kind & ~valid1 & ~valid2 & ~valid3 & ~job_valid
-                  & ~ending & ~start_pending;
+
+  // Take a frame end once the previous end record has left and the start is out. A
+  // frame that ends inside its first cell row has no cells and no flush, so its end
+  // is queued behind its start instead, and the next frame goes on at once.
+  assign take_end = active & px_valid & px_kind & drained & ~end_queued
+                  & (start_pending ? (y[8:2] == 7'd0) : ~ending);
+  assign queue_end = take_end & start_pending;
   assign px_ready = take_pixel | take_end;
 
   // Pick the neighbours of pixel x from the line words
@@ -334,7 +354,7 @@ module channel_unit (
         job_end <= 1'b0;
         job_i <= next_i;
         job_y <= next_y;
-      end else if (take_end) begin
+      end else if (take_end & ~queue_end) begin
         job_valid <= 1'b1;
         job_end <= 1'b1;
       end else if (cell_done | ((cell_state == CELL_IDLE) & job_end)) begin
@@ -454,48 +474,80 @@ module channel_unit (
   assign end_cells = x[9:2];
   assign end_flush = (y[1:0] == 2'd0) & (y[8:2] != 7'd0);
 
-  // Hold the new frame's context until its start record goes out
+  // Queue up to two frame contexts until their start records go out. The second
+  // follows a frame with a queued end, which has no cells, so the newer gain can
+  // replace that frame's gain.
+  assign start_push = take_pixel & px_sof;
+  assign start_pending = start_count != 2'd0;
+  assign end_handover = start_load & (end_queued | queue_end);
+
   always_ff @(posedge gated_clk) begin
-    if (take_pixel & px_sof) begin
+    if (start_push) begin
       width_code <= px_width_code;
       next_gain <= px_gain;
+    end
+    if (start_load ? start_push : (start_push & ~start_pending)) begin
+      next_width_code <= px_width_code;
       next_frame_no <= px_frame_no;
       next_threshold <= px_threshold;
       next_record_all <= px_record_all;
       next_model_valid <= px_model_valid;
+    end else if (start_load) begin
+      next_width_code <= later_width_code;
+      next_frame_no <= later_frame_no;
+      next_threshold <= later_threshold;
+      next_record_all <= later_record_all;
+      next_model_valid <= later_model_valid;
+    end
+    if (start_push & start_pending & ~start_load) begin
+      later_width_code <= px_width_code;
+      later_frame_no <= px_frame_no;
+      later_threshold <= px_threshold;
+      later_record_all <= px_record_all;
+      later_model_valid <= px_model_valid;
     end
     if (start_load) begin
       gain <= next_gain;
-      cell_width_code <= width_code;
+      cell_width_code <= next_width_code;
       cell_frame_no <= next_frame_no;
       cell_threshold <= next_threshold;
       cell_record_all <= next_record_all;
       cell_model_valid <= next_model_valid;
     end
-    if (take_end) begin
+
+    // Keep the end fields, or queue the flags of an end that waits for its start
+    if (take_end & ~queue_end) begin
       n0 <= y[8:2];
       flags <= px_flags;
       flush_needed <= end_flush;
       flush_row <= y[8:2] - 7'd1;
       flush_width <= width_code;
+    end else if (end_handover) begin
+      n0 <= '0;
+      flags <= end_queued ? queued_flags : px_flags;
+    end
+    if (queue_end) begin
+      queued_flags <= px_flags;
     end
   end
 
-  // Track the start record and the previous frame's end record
+  // Track the start records and the end records in flight
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_pending <= 1'b0;
+      start_count <= '0;
       ending <= 1'b0;
+      end_queued <= 1'b0;
     end else begin
-      if (take_pixel & px_sof) begin
-        start_pending <= 1'b1;
-      end else if (start_load) begin
-        start_pending <= 1'b0;
-      end
-      if (take_end) begin
+      start_count <= start_count + {1'b0, start_push} - {1'b0, start_load};
+      if ((take_end & ~queue_end) | end_handover) begin
         ending <= 1'b1;
       end else if (cell_valid & cell_ready & (cell_kind == KIND_END)) begin
         ending <= 1'b0;
+      end
+      if (start_load) begin
+        end_queued <= 1'b0;
+      end else if (queue_end) begin
+        end_queued <= 1'b1;
       end
     end
   end
@@ -618,14 +670,21 @@ module channel_unit (
       step <= '0;
       value_return <= '0;
       flush_open <= 1'b0;
+      mark_pending <= 1'b0;
     end else begin
       value_return <= {value_return[1:0], value_read};
+      if (end_handover) begin
+        mark_pending <= 1'b1;
+      end
       case (cell_state)
         CELL_IDLE: begin
           step <= '0;
           if (job_valid & job_end) begin
             cell_state <= flush_needed ? CELL_FLUSH : CELL_MARK;
             flush_open <= flush_needed;
+          end else if (mark_pending) begin
+            cell_state <= CELL_MARK;
+            mark_pending <= 1'b0;
           end else if (job_valid & job_ok) begin
             cell_state <= CELL_SUM;
           end
@@ -655,7 +714,7 @@ module channel_unit (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (take_end) begin
+    if (take_end & ~queue_end) begin
       flush_i <= end_cells;
     end else if ((cell_state == CELL_FLUSH) & emit_free) begin
       flush_i <= flush_i + 8'd1;

@@ -51,10 +51,11 @@ output_ns = [0.0, 3.8]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
-# Lane cycles per window position, from the workload run
+# Lane cycles per window position, from the workload run, at most the rate
+# budget that the specification derives from the peak after block row 11
 [[goal]]
 figure = "bench_window_cycles"
-max = 77
+max = 76
 
 # Pixel stalls inside frames at VGA 60 frames/s, from a run whose cascade
 # loads the lanes at the rate budget through the release of all three octaves
