@@ -69,13 +69,13 @@ module window_scheduler #(
   logic [2:0]       queue_write;
   logic [2:0]       queue_read;
   logic [3:0]       queue_count;
-  logic [36:0]      start_context [2];
-  logic             start_write;
-  logic             start_read;
+  logic [36:0]      start_context [3];
+  logic [1:0]       start_write;
+  logic [1:0]       start_read;
   logic [1:0]       start_count;
-  logic [25:0]      end_context [2];
-  logic             end_write;
-  logic             end_read;
+  logic [25:0]      end_context [3];
+  logic [1:0]       end_write;
+  logic [1:0]       end_read;
   logic [1:0]       end_count;
   logic             accept;
   logic             pop;
@@ -146,8 +146,10 @@ module window_scheduler #(
     .gclk    (scheduler_clk)
   );
 
-  // Take events into the queue, frame contexts into their own two-entry queues
-  assign ev_ready = awake & (queue_count != 4'd8) & (start_count != 2'd2) & (end_count != 2'd2);
+  // Take events into the queue, frame contexts into their own three-entry queues.
+  // The third entry lets a frame without cell rows pass while the frame before it
+  // is still decided, so the frame after it starts at once.
+  assign ev_ready = awake & (queue_count != 4'd8) & (start_count != 2'd3) & (end_count != 2'd3);
   assign accept = ev_valid & ev_ready;
 
   always_ff @(posedge scheduler_clk) begin
@@ -172,11 +174,11 @@ module window_scheduler #(
       queue_write <= '0;
       queue_read <= '0;
       queue_count <= '0;
-      start_write <= 1'b0;
-      start_read <= 1'b0;
+      start_write <= '0;
+      start_read <= '0;
       start_count <= '0;
-      end_write <= 1'b0;
-      end_read <= 1'b0;
+      end_write <= '0;
+      end_read <= '0;
       end_count <= '0;
     end else begin
       if (accept) begin
@@ -188,18 +190,18 @@ module window_scheduler #(
       queue_count <= queue_count + {3'd0, accept} - {3'd0, pop};
 
       if (accept & (ev_kind == EVENT_START)) begin
-        start_write <= ~start_write;
+        start_write <= (start_write == 2'd2) ? 2'd0 : start_write + 2'd1;
       end
       if (frame_done) begin
-        start_read <= ~start_read;
+        start_read <= (start_read == 2'd2) ? 2'd0 : start_read + 2'd1;
       end
       start_count <= start_count + {1'b0, accept & (ev_kind == EVENT_START)} - {1'b0, frame_done};
 
       if (accept & (ev_kind == EVENT_END)) begin
-        end_write <= ~end_write;
+        end_write <= (end_write == 2'd2) ? 2'd0 : end_write + 2'd1;
       end
       if (frame_done) begin
-        end_read <= ~end_read;
+        end_read <= (end_read == 2'd2) ? 2'd0 : end_read + 2'd1;
       end
       end_count <= end_count + {1'b0, accept & (ev_kind == EVENT_END)} - {1'b0, frame_done};
     end
