@@ -50,6 +50,8 @@ FULL_RESET_PHASES = (0.2, 0.8)
 FULL_FIFO_BEATS = 17
 DRAIN_RESET_IDLES = (70, 71, 72, 73)
 TRAILER_BURST = 16
+EARLY_END_BEATS = (1, 70)
+EARLY_END_CUTS = (32, 36)
 CORE_PER_PIXEL_CLOCK = 5
 TREE_CYCLES = 7
 GROUP_OVERHEAD = 16
@@ -480,6 +482,39 @@ def geometry(case):
     tall = lines_of(scene.street(490, 256, 288, [(24, 40, 2), (150, 120), (200, 210)], 3))
     tall[-1] = tall[-1][:200]
     case.add(model.frame_beats(tall, SMALL_BLANKING))
+
+    early_ends(case)
+
+
+def early_ends(case):
+    """Frames that end inside their first line, each started in the clk_pix cycle after a frame
+    whose end passes on its last cell row, and each followed at once by the next frame."""
+    # Stop every window after one tree. The lanes are then clear long before each frame start,
+    # so that a beat can only wait on the front end.
+    case.add([model.Drain()])
+    case.setup(256, 64, record_all=True, threshold=0x7FFF)
+    case.watch(True)
+    wide = lines_of(scene.street(495, 256, 64, [(40, 0), (170, 0)], 2))
+    images = [lines_of(scene.street(496 + n, 128, 64, [(12 + 18 * n, 0)], 1)) for n in range(6)]
+    short, longer = EARLY_END_BEATS
+    even, odd = EARLY_END_CUTS
+
+    # One beat after a wide frame
+    # The size changes inside the wide frame, so that every frame after it is 128x64.
+    case.add(model.frame_beats(wide[:8], SMALL_BLANKING))
+    case.add(model.size_packet(128, 64))
+    case.add(model.frame_beats(wide[8:], SMALL_BLANKING, start=False, first_wait=SMALL_BLANKING))
+    case.add(model.frame_beats([], unfinished=images[0][0][:short]))
+
+    # Complete frames, then cuts after even and odd cell rows
+    # The longer early end stops a few beats short of 0.6 W clk_pix cycles at W = 128, the time
+    # that passing on the last cell row takes, so it still ends while that pass runs.
+    places = [(images[0], short), (images[1], longer), (images[2][:even], short),
+              (images[3][:even], longer), (images[4][:odd], short)]
+    for n, (lines, beats) in enumerate(places):
+        case.add(model.frame_beats(lines, SMALL_BLANKING))
+        case.add(model.frame_beats([], unfinished=images[n + 1][0][:beats]))
+    case.add(model.frame_beats(images[5], SMALL_BLANKING))
 
 
 EXTREME_NAMES = list(scene.EXTREME_CELLS)
