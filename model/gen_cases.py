@@ -52,6 +52,7 @@ DRAIN_RESET_IDLES = (70, 71, 72, 73)
 TRAILER_BURST = 16
 EARLY_END_BEATS = (1, 70)
 EARLY_END_CUTS = (32, 36)
+EARLY_END_FOLLOWING_LINES = 8
 CORE_PER_PIXEL_CLOCK = 5
 TREE_CYCLES = 7
 GROUP_OVERHEAD = 16
@@ -515,6 +516,21 @@ def early_ends(case):
         case.add(model.frame_beats(lines, SMALL_BLANKING))
         case.add(model.frame_beats([], unfinished=images[n + 1][0][:beats]))
     case.add(model.frame_beats(images[5], SMALL_BLANKING))
+
+    # One beat while the frame before is still decided
+    # At the default threshold the windows on both people run all trees, so the lanes still
+    # decide the deep frame when the frame after the one-beat frame reaches its fourth line.
+    # That frame needs only its first lines, and a pixel reset ends it.
+    case.registers(threshold=-128)
+    deep = lines_of(scene.street(503, 128, 64, [(10, 0), (70, 0)], 1))
+    after = lines_of(scene.street(504, 128, 64, [(60, 0)], 1))
+    case.add(model.frame_beats(deep, SMALL_BLANKING))
+    case.add(model.frame_beats([], unfinished=after[0][:short]))
+    case.add(model.frame_beats(after[:EARLY_END_FOLLOWING_LINES], SMALL_BLANKING))
+
+    # Let the FIFO empty before the reset, so that the frame keeps all its lines
+    case.idle(SMALL_BLANKING)
+    case.reset(model.RESET_PIX)
 
 
 EXTREME_NAMES = list(scene.EXTREME_CELLS)
