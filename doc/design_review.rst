@@ -102,8 +102,10 @@ that covers it.
      - One domain's reset clears the FIFO side of the other, running domain
        asynchronously, inside the setup window of its flops.
      - high
-     - Each side takes the other side's reset through a synchronizer, so the
-       running side sees only changes on its own clock edges. The minimum reset
+     - A core reset drives ``pix_tready`` low at once, between ``clk_pix``
+       edges, so that no beat is taken in it. Its release and the pointer
+       clear reach the pixel side through a synchronizer, and the pixel reset
+       reaches the core side the same way. The minimum reset
        length is eight ``clk_pix`` periods.
      - ``reset_both`` with ``+sweep`` across each ``clk_core`` phase of a
        transfer
@@ -128,10 +130,12 @@ that covers it.
      - A frame that ends early keeps its complete cell rows, and its partial
        block rows are closed. No padding is inserted. The next frame's first
        line is taken while the last cell row of the frame before is still
-       passed on.
-     - ``geometry`` (early TUSER, then a frame that must match). ``config``
-       fails on any wait inside a frame after an early end and after frames
-       back to back
+       passed on, also after a frame that ends inside its first line, whose
+       end waits behind its start record.
+     - ``geometry`` (early TUSER, then a frame that must match, and frames
+       that end inside their first line, under the watch). ``config`` fails
+       on any wait inside a frame after an early end and after frames back
+       to back
    * - R5
      - ``band_fetch`` uses every cycle of the single-port COEF memories, leaving
        none for the compressor's writes.

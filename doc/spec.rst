@@ -267,12 +267,11 @@ number of complete cell rows (``lines >> 2``), a partial line or cell row is
 discarded, and the last block row of each octave is closed as at a normal end.
 Its windows are decided and its trailer is sent as usual, with the short-frame
 flag. The next frame is accepted without padding, so an early end costs the next
-frame nothing. A frame's end still waits for the end record of the frame before it,
-which follows the passing on of that frame's last cell row, about ``3 W`` core
-cycles (``0.6 W`` ``clk_pix`` cycles) after its end. So a frame that ends that soon,
-inside its first line, holds the next frame's first beats in the pixel FIFO until
-that record has left, and ``pix_tready`` is low once the FIFO is full: at
-``W`` = 128, after a frame of one beat, for 76 ``clk_pix`` cycles (run short-1).
+frame nothing. This holds too for a frame that ends inside its first line while
+the frame before it still passes on its last cell row, about ``3 W`` core cycles
+(``0.6 W`` ``clk_pix`` cycles) after that frame's end, or while its windows are
+still decided. Two or more such frames in a row can make the frame after them
+wait until the frame before them has been passed on and decided.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -416,7 +415,7 @@ Rate budget
 At 60 frames/s with 525 lines a frame, a line is 762 ``clk_pix`` cycles with 640
 active pixels, and ``clk_core`` runs at five times ``clk_pix``. The front end
 accepts one pixel every four core cycles or faster, so the pixel stream never
-waits for it, except after a frame that ends inside its first line (`Frames`_).
+waits for it.
 
 The three-slot ring sets the lanes' budget. Octave-0 block row ``k+1`` reuses the
 slot of block row ``k-2``, which is freed once window row ``8k-9`` has been
@@ -943,3 +942,14 @@ failing test.
      - Up to three beats completed the handshake after ``rst_core_n`` fell and
        were dropped, so a frame's first beat or a short register packet could
        be lost without a flag.
+   * - ``channel_unit`` queues the end of a frame that ends inside its first
+       cell row behind that frame's start record, and holds a second frame
+       context
+     - After a complete 128x128 frame, a frame of one beat held ``pix_tready``
+       low for 77 ``clk_pix`` cycles inside the next frame's first line (158
+       at W = 256), against Frames and the Rate budget.
+   * - ``window_scheduler`` holds the contexts of three frames instead of two
+     - With the channel unit mended, a one-beat frame after a 128x128 frame
+       with a person near its bottom held ``pix_tready`` low for 660
+       ``clk_pix`` cycles at line 4 of the next frame, because the scheduler
+       took no event while the frame before was still decided.

@@ -107,7 +107,9 @@ context, and a frame end carries the flags and the cell-row counts ``n0[6:0]``,
 right; cells of different octaves interleave. A frame start always follows the
 previous frame's end, although the channel unit takes the new frame's first
 lines while the previous frame's last cell row is still being sent, and holds
-the new context until the start goes out.
+the new context until the start goes out. A frame that ends inside its first
+cell row sends no cells, and its end follows its start even when the next
+frame's pixels have been taken first. The unit holds two contexts for that case.
 
 Compressor to scheduler
 -----------------------
@@ -118,7 +120,9 @@ Events, in the order of the release rule of the specification: ``ev_valid``,
 the flags and ``n0``, ``n1``, ``n2`` at a frame end. A block-row event is sent
 after the last set of that block row is written. The last block row of an octave
 that is partial at the end of a frame is written without an event, and the frame
-end event releases every window row that remains.
+end event releases every window row that remains. The scheduler holds the start
+and end contexts of three frames, so a frame without cell rows and the frame
+after it are both taken while the frame before them is still decided.
 
 Ring slots: ``ring_req[2:0]`` and ``ring_grant[2:0]``, one bit an octave. Before
 its first COEF write of a block row of octave ``o``, the compressor raises

@@ -128,7 +128,8 @@ the case that it fits best.
      - ``RECORD_ALL`` with ``det_tready`` random and held low for long stretches
    * - ``+case=geometry``
      - Frames without a model and without detections, then line and frame
-       faults, and the packet rules listed below
+       faults, the packet rules listed below, and frames that end inside their
+       first line
    * - ``+case=extremes``
      - Blocks that drive every coefficient to the ends of its range
    * - ``+case=collide``
@@ -168,10 +169,24 @@ reset is asserted. In every run, a beat taken at a ``clk_pix`` edge while
 ``RECORD_ALL`` cut by TUSER after 64 lines, the last of which has all its pixels
 but no TLAST, and 2,000 idle cycles, then a 256x64 frame, and a 128x64 frame
 whose TUSER beat follows the 256x64 frame's last beat in the next cycle. The size,
-the gains and the threshold change inside the frame before each start. No case
-puts a frame that ends inside its first line after a frame whose end passes on a
-cell row, which makes the frame after it wait (specification, Frames); short-1
-(``runs/release_1_3.rst``) measured that wait with a copy of the testbench.
+the gains and the threshold change inside the frame before each start.
+
+``geometry`` ends with seven frames that end inside their first line, under the
+watch and with ``det_tready`` high. Each starts in the ``clk_pix`` cycle after
+the last beat of a frame whose end passes on its last cell row, and the next
+frame starts in the cycle after its own last beat. With the threshold at 0x7FFF,
+so that the lanes are idle at each start, these are one beat after a complete
+256x64 frame (whose size packet makes the frames after it 128x64), one beat and
+70 beats (a few beats short of ``0.6 W``) after a complete 128x64 frame, the
+same two after a frame cut by TUSER after 32 lines, and one beat after a cut
+after 36 lines. Then, with the threshold at -128, one beat follows a 128x64
+frame whose windows on two people run all 512 trees, so that the lanes are
+still deciding that frame when the frame after the one beat reaches its fourth
+line. A pixel reset ends that frame after 8 lines. A frame that waits fails the
+run.
+
+Two or more such frames in a row can still make the frame after them wait
+(specification, Frames), and no run covers that.
 
 The ``idle`` case runs in test mode because its one small frame and long idle
 check nothing in functional mode that the other runs do not.

@@ -490,8 +490,8 @@ def geometry(case):
 def early_ends(case):
     """Frames that end inside their first line, each started in the clk_pix cycle after a frame
     whose end passes on its last cell row, and each followed at once by the next frame."""
-    # Stop every window after one tree. The lanes are then clear long before each frame start,
-    # so that a beat can only wait on the front end.
+    # Stop every window after one tree. Up to the last placement the lanes are then clear long
+    # before each frame start, so that a beat can only wait on the front end.
     case.add([model.Drain()])
     case.setup(256, 64, record_all=True, threshold=0x7FFF)
     case.watch(True)
