@@ -100,7 +100,7 @@ Balance your trees to the block's clock pins with the insertion delays below.
 The budget reference is the clock's mean arrival that the port budgets count
 from. The port registers are the registers on the stream ports' paths.
 
-.. list-table:: Clock arrival at the block's registers (ns, signoff-27, ``make clocks`` with extracted parasitics)
+.. list-table:: Clock arrival at the block's registers (ns, signoff-31, ``make clocks`` with extracted parasitics)
    :header-rows: 1
 
    * - Clock
@@ -111,40 +111,40 @@ from. The port registers are the registers on the stream ports' paths.
      - Port registers, farthest from the late mean
    * - ``clk_core``
      - slow
-     - 3.061, 3.173, 3.399
-     - 2.871
-     - 3.022
-     - 67, 0.052
+     - 3.115, 3.235, 3.462
+     - 2.927
+     - 3.081
+     - 67, 0.087
    * - ``clk_core``
      - typical
-     - 1.907, 1.980, 2.124
-     - 1.791
-     - 1.885
-     - 67, 0.013
+     - 1.942, 2.019, 2.151
+     - 1.826
+     - 1.923
+     - 67, 0.058
    * - ``clk_core``
      - fast
-     - 1.256, 1.306, 1.413
-     - 1.182
-     - 1.244
-     - 67, 0.009
+     - 1.273, 1.328, 1.439
+     - 1.202
+     - 1.265
+     - 67, 0.038
    * - ``clk_pix``
      - slow
-     - 1.352, 1.379, 1.408
-     - 1.248
-     - 1.313
-     - 14, 0.029
+     - 1.361, 1.413, 1.439
+     - 1.279
+     - 1.346
+     - 14, 0.025
    * - ``clk_pix``
      - typical
-     - 0.851, 0.867, 0.883
-     - 0.784
-     - 0.826
+     - 0.843, 0.880, 0.894
+     - 0.796
+     - 0.838
      - 14, 0.010
    * - ``clk_pix``
      - fast
-     - 0.567, 0.577, 0.588
-     - 0.522
-     - 0.549
-     - 14, 0.005
+     - 0.562, 0.581, 0.591
+     - 0.525
+     - 0.553
+     - 14, 0.006
 
 Drive ``clk_core`` at 120 MHz and ``clk_pix`` at 24 MHz from unrelated sources.
 The SRAM clock pins are taken from the ``clk_core`` trunk about 1 ns ahead of the
@@ -198,7 +198,7 @@ reset synchronizers so that the reset pins reach every flop directly.
    * - Chain
      - Ports
      - Clock
-     - Flops (signoff-27)
+     - Flops (signoff-31)
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk_pix``
@@ -206,10 +206,10 @@ reset synchronizers so that the reset pins reach every flop directly.
    * - 1 to 7
      - ``scan_in[1:7]``, ``scan_out[1:7]``
      - ``clk_core``
-     - 852 or 853 (853 in chains 2, 4, 6 and 7)
+     - 867 or 868 (867 in chain 1)
 
-The chains are cut by placement, so which of them holds 853 flops can change
-from one layout to the next. No chain inverts its data (signoff-27), so a bit
+The chains are cut by placement, so which of them holds 867 flops can change
+from one layout to the next. No chain inverts its data (signoff-31), so a bit
 driven on ``scan_in`` appears unchanged on ``scan_out`` after as many shift cycles
 as the chain has flops. Against the shift clock's edge at the chain's registers,
 ``scan_in`` must change no earlier than that edge and settle within 10 ns of it,
@@ -245,7 +245,7 @@ crosses every 400 um.
 TopMetal2 over the block
 ------------------------
 
-The block draws nothing on TopVia2 or TopMetal2 (own check on the signoff-27
+The block draws nothing on TopVia2 or TopMetal2 (own check on the signoff-31
 GDS), so TopMetal2 over the block is yours, for your grid and, if you need
 them, your signals. Place TopVia2 only on the block's VDD and VSS straps. Your
 TopMetal2 must meet the kit's TM2.bR rule (5 um between lines where one is wider
@@ -300,11 +300,11 @@ channels, have none.
 .. figure:: ../runs/spare_cells.png
    :width: 100%
 
-   Spare clusters (white) on the final database of signoff-27. The SRAM comb
+   Spare clusters (white) on the final database of signoff-31. The SRAM comb
    is along the south edge.
 
-Every cell in the logic band lies within 291 um (Manhattan) of a cluster, and
-every cell in the comb within 1,044 um. In a netlist or database,
+On release 1.2's placed database every cell in the logic band lay within
+291 um (Manhattan) of a cluster, and every cell in the comb within 1,044 um. In a netlist or database,
 ``spare_<cluster>_<cell>_<n>`` names a spare cell (for example
 ``spare_b9_nand2_1_0``, clusters ``b0`` to ``b20`` in the band from the
 south-west, ``ch1_0`` to ``ch1_2`` in ch1 from the south),
@@ -380,11 +380,11 @@ Power
 
 The three power figures come from the netlist of the final database with the
 activity of the testbench's ``workload``, ``quarter`` and ``idle`` runs, at the
-typical corner with extracted typical parasitics (signoff-27, ``make own-checks``).
+typical corner with extracted typical parasitics (signoff-31, ``make own-checks``).
 The targets apply to the standard cells. The same figures, with their windows,
 are in ``pde_power.txt`` of the hand-off set.
 
-.. list-table:: Power (mW, typical corner, signoff-27)
+.. list-table:: Power (mW, typical corner, signoff-31)
    :header-rows: 1
 
    * - Run
@@ -393,30 +393,29 @@ are in ``pde_power.txt`` of the hand-off set.
      - Macros
      - Share of full load (target)
    * - Full load (``workload``, 640x96 frames at the 60 frames/s line timing)
-     - 5.407
-     - 2.899
+     - 5.503
+     - 2.984
      - 0.426
      - 100%
    * - Quarter frame rate (``quarter``)
-     - 1.949
-     - 1.027
+     - 1.999
+     - 1.074
      - 0.037
-     - 36.0% (at most 40%)
+     - 36.3% (at most 40%)
    * - Idle (``idle``)
-     - 0.338
-     - 0.221
+     - 0.366
+     - 0.249
      - 0.003
-     - 6.3% (at most 15%)
+     - 6.6% (at most 15%)
 
 Not signed off
 --------------
 
-The block passes the installed sign-off command: signoff-27, ``make signoff``
-from a clean checkout with an empty build folder and the kit's extra DRC rules
-on, ends in SIGNOFF PASS, and signoff-28, the ``--release`` run on its build
-with the lock compared, also ends in SIGNOFF PASS, as does signoff-29, ``make
-signoff`` on the same build after the testbench's last change (the release notes give the runs and
-what is still open). The following were not signed off, or rest on the kit's
+The block passes the installed sign-off command: signoff-31, ``make signoff``
+from a clean checkout with an empty build folder, the lock compared and the
+kit's extra DRC rules on, ends in SIGNOFF PASS, as does signoff-32, ``make
+signoff`` on the same build after the testbench's last change, and signoff-33, the ``--release`` run on
+that build with the lock compared (the release notes give the runs and what is still open). The following were not signed off, or rest on the kit's
 abstract views or on a typical-only model.
 
 .. list-table::

@@ -9,6 +9,165 @@ on a second stream. The block is one flat level with eight SRAM macros, closed a
 120 MHz at the slow corner (1.08 V, 125 C) with 5% OCV, and at hold at the fast
 corner. How you connect it is described in the integration guide.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 92dc33c. It mends the rest of the wait at a frame
+start that release 1.3 left, and is laid out anew from that RTL in release
+1.3's outline, with the same flow, clock architecture and spare cells.
+
+* **A frame that ends inside its first line no longer holds the next
+  frame.** The channel unit queues the end of a frame that ends inside its
+  first cell row behind that frame's start record, and a second context slot
+  lets the next frame open meanwhile. The window scheduler holds the contexts
+  of three frames, so such a frame and the frame after it are both taken
+  while the frame before them is still decided. This holds after a complete
+  frame and after an early end, at every width. Two or more such frames in a
+  row can still make the frame after them wait (specification, Frames).
+  ``geometry`` fails on any wait after seven such frames (verification
+  guide).
+* **The rate goal.** The locked limits hold ``bench_window_cycles`` at most
+  76, the rate budget that the specification derives, and
+  ``signoff/pending`` is empty.
+
+``make signoff`` in a fresh clone of commit 4a1940e (the mended RTL and the
+flow), beside the lock and with an empty build folder, rebuilt every stage
+at 14 threads (signoff-31). Commit 92dc33c adds the ``geometry`` placements,
+the documents and signoff-31's record, and ``make signoff`` at 92dc33c in
+the same clone and build folder (signoff-32) rebuilt no stage and ran the
+own checks and the sign-off command again.
+
+.. list-table:: Release record
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Commit
+     - 92dc33c
+   * - Build
+     - signoff-31: ``make signoff`` from a clean checkout of 4a1940e, empty
+       build folder, 14 threads, 101 minutes, make status 0
+   * - Sign-off verdict
+     - ``SIGNOFF PASS pde: 30 passed; not applicable: frozen, rebuilt,
+       levels, record`` (signoff-31, ``--record``, lock and goals compared,
+       extra DRC rules on; ``drc`` 1,276 s, 862 rules, no marker).
+       ``SIGNOFF PASS pde: 30 passed; not applicable: frozen, rebuilt, levels,
+       record`` (signoff-32 at 92dc33c on the same build, 28 minutes,
+       ``runs/signoff.csv`` unchanged). ``SIGNOFF PASS pde: 31 passed; not
+       applicable: frozen, rebuilt, levels`` (signoff-33, ``--release`` on
+       signoff-31's build, lock and record compared, extra DRC rules left out
+       by the command at a release)
+   * - Hand-off set
+     - ``READBACK PASS: 57 passed, 0 failed`` (readback-33, ``make readback``
+       on signoff-31's build)
+   * - Own checks
+     - ``own checks PASS`` in signoff-31 and signoff-32
+   * - Open sign-off items
+     - none (``signoff/pending`` is empty)
+   * - Die
+     - 2,143.68 x 1,648.98 um (3.535 mm2), as in releases 1.0 to 1.3
+
+.. list-table:: Targets and results of releases 1.3 and 1.4
+   :header-rows: 1
+
+   * - Target
+     - Specification or limit
+     - Release 1.3 (signoff-27)
+     - Release 1.4 (signoff-31)
+   * - Full-load standard-cell power
+     - at most 5.9 mW
+     - 5.407 mW, clock 2.899 mW (54%)
+     - 5.503 mW, clock 2.984 mW (54%)
+   * - Idle power
+     - at most 15% of full load
+     - 6.3% (0.338 mW)
+     - 6.6% (0.366 mW)
+   * - Power at a quarter of the frame rate
+     - at most 40% of full load
+     - 36.0% (1.949 mW)
+     - 36.3% (1.999 mW)
+   * - Core clock, functional mode, slow corner
+     - 120 MHz, 5% OCV
+     - WNS +0.198 ns, TNS 0
+     - WNS +0.352 ns, TNS 0
+   * - Core clock, functional mode, fast corner
+     - met
+     - WNS +2.963 ns, TNS 0
+     - WNS +3.230 ns, TNS 0
+   * - Scan shift, slow and fast corners
+     - 25 MHz
+     - WNS +6.160 and +7.523 ns
+     - WNS +6.234 and +7.549 ns
+   * - Hold, fast corner (both modes)
+     - at least +0.05 ns
+     - +0.080 ns, TNS 0
+     - +0.080 ns, TNS 0
+   * - ``clk_core`` insertion delay and skew, slow corner
+     - at most 3.60 and 0.40 ns
+     - 3.061 to 3.399 ns, skew 0.338 ns
+     - 3.115 to 3.462 ns, skew 0.347 ns
+   * - Worst data transition, slow corner
+     - at most 1.20 ns
+     - 1.071 ns, none over
+     - 1.077 ns, none over
+   * - Utilization, spare cells included
+     - within a point of 56%
+     - 56.0%
+     - 56.2%
+   * - Placed standard cells after placement, in the final database
+     - about 30,000
+     - 31,372, 35,945
+     - 31,422, 36,120
+   * - Flops behind clock gates
+     - at least 90%
+     - 99.3% (6,157 of 6,198)
+     - 99.3% (6,264 of 6,305)
+   * - Pixel stalls inside frames at VGA 60 frames/s
+     - none
+     - 0 (``rate``, 75.4 lane cycles a position)
+     - 0 (``rate``, 75.4 lane cycles a position)
+   * - Mutants
+     - 26 of 30, 14 of 20
+     - 26 of 30, 17 of 20
+     - 26 of 30, 18 of 20
+
+The power figures are the own checks' (typical corner, ``workload``
+activity). The two RTL changes add 107 flops (6,305 against 6,198) and 198
+synthesized cells. Setup at the slow corner is 0.15 ns better than release
+1.3's. The worst path runs from the channel unit's output register to the
+compressor's flush buffer, and the clock gate enables that bound release
+1.3 are no longer worst. The twelve bench runs add up to 27.4 s of simulation
+in signoff-32, under the 40 s that the sign-off command advises.
+
+Open items of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Two or more frames in a row that end inside their first line can make the
+  frame after them wait (specification, Frames), and no run covers that.
+* The ``rate`` run measures the frame's average; the average over the
+  peak's positions alone is not measured.
+* ``reset_core`` asserts a core reset with the FIFO full only behind a
+  padded short line, and neither that case nor a core reset behind a
+  waiting model packet (fifo-1) fails with release 1.2's clear, so the bench
+  has no case that only the mended clear passes with the FIFO full.
+* The crossing check takes the core reset's direct clear of ``pix_tready``
+  and ``accepted`` on its reason (scheme ``other``), not verified.
+* The clock network's third part, the tree from the tap to the coarse gates,
+  draws 0.530 mW against 0.50 (``make clock-power`` in signoff-31: 0.200,
+  0.336, 0.530, 0.282 and 1.611 mW in the order of the specification's
+  table, 2.960 mW in all).
+* Six mutants survive the testbench (verification guide).
+* No run reaches one branch of the channel unit: the flags of a frame whose
+  end is queued in the same cycle as its start record leaves
+  (``rtl/channel_unit.sv`` line 527). Coverage is 1,475 of 1,475 lines and
+  797 of 798 branches (signoff-32).
+* The metal-only ECO trial (``make eco-trial``) names nets of release 1.2's
+  netlist, so it runs at commit cadad0d on release 1.2's final database, not
+  on this release's. It stays in the tree, outside the build and CI. The
+  block holds no fill, and the open items of release 1.2 on fill, spare
+  cells in ch2 to ch4, antennas in the metal-only ECO and the skew step
+  stand.
+
 Release 1.3
 -----------
 
@@ -165,17 +324,15 @@ Open items of release 1.3
 
 * The locked goal for ``window_cycles`` is 77, above the rate budget of 76
   that the specification now derives (``signoff/pending``). The ``workload``
-  run gives 31 and the ``rate`` run 75.4, so both meet either figure.
+  run gives 31 and the ``rate`` run 75.4, so both meet either figure. The
+  lock holds 76 from release 1.4 on.
 * The ``rate`` run measures the frame's average; the average over the
   peak's positions alone is not measured.
 * A frame that ends inside its first line, within about ``0.6 W``
   ``clk_pix`` cycles of the end of a frame whose last cell row is passed on,
-  makes the next frame's first line wait: its end waits for the previous end
-  record, and the beats behind it wait in the FIFO (specification, Frames).
-  short-1 measured 76 ``clk_pix`` cycles at ``W`` = 128 after a frame of one
-  beat (``runs/release_1_3.rst``). No case of the bench covers it, and
-  storing more than one frame's context would shorten the wait, not remove
-  it, since any number of such frames can follow each other.
+  makes the next frame's first line wait (short-1 measured 76 ``clk_pix``
+  cycles at ``W`` = 128 after a frame of one beat, ``runs/release_1_3.rst``).
+  Release 1.4 mends it.
 * ``reset_core`` asserts a core reset with the FIFO full only behind a
   padded short line, twice. Behind a waiting model packet it was run once,
   outside the bench (fifo-1), and no beat was taken in reset. Neither case

@@ -194,10 +194,15 @@ check nothing in functional mode that the other runs do not.
 Coverage and mutants
 --------------------
 
-All runs together reach every line and branch of the RTL (1,448 lines and 777
-branches, sign-off coverage at commits 8c3c7a7, 876b438, 44a4d00 and 0358bd7). At
-these commits the sign-off mutant check catches 26 of 30 mutants over all
-modules and 17 of 20 in control logic, with the same survivors.
+All runs together reach every line of the RTL and all but one of its branches
+(1,475 lines and 797 of 798 branches, sign-off coverage at commit 92dc33c in
+signoff-32). The branch not reached takes the flags of a frame whose end is
+queued in the same cycle as its start record leaves the channel unit
+(``rtl/channel_unit.sv`` line 527). The start record must then wait for the
+compressor at the moment the frame's end is taken, and no run holds it
+there. At commits 4a1940e and 92dc33c the sign-off mutant check
+catches 26 of 30 mutants over all modules and 18 of 20 in control logic, with
+the same survivors.
 
 The mutant of ``det_output`` in which ``taken`` is never reset is caught by
 ``+case=reset_core``. When a core reset falls while ``taken`` is high, the flop
@@ -207,15 +212,13 @@ counts one place more than it has, so the fifteenth trailer of a round is
 written over a record that has not left, and the run fails at the first
 trailer out of order.
 
-Seven mutants survive the testbench at commits 8c3c7a7, 876b438, 44a4d00 and 0358bd7. Four of them only keep
-the core clock stop open, which no port shows. The testbench may not reach
-inside the design, so the project's own clock stop check
-(``make own-clock-stop-rtl``, below) is their test. stopmut-27 ran it on the
-sign-off tool's mutated netlist of signoff-27 (commit 44a4d00, the draw that
-8c3c7a7 and 876b438 had), with each survivor switched on by
-``+signoff_mutant=N`` and the idle run as in the own check; the run at commit
-3cff730, whose draw numbered 28, 111 and 96 as 29, 110 and 95, gave the same
-results:
+Six mutants survive the testbench at commits 4a1940e and 92dc33c. Four of them
+only keep the core clock stop open, which no port shows. The testbench may not
+reach inside the design, so the project's own clock stop check
+(``make own-clock-stop-rtl``, below) is their test. stopmut-4 ran it on the
+sign-off tool's mutated netlist of commit 4a1940e (the draw of signoff-31 and
+signoff-32), with each survivor switched on by ``+signoff_mutant=N`` and the
+idle run as in the own check:
 
 .. list-table::
    :header-rows: 1
@@ -235,21 +238,18 @@ results:
    * - 12: the stop gate's enable stuck at 1
      - pass
      - FAIL, 93,357 of 93,357 edges passed
-   * - 28: ``count[0]`` stuck at 1 in ``det_output``'s ``awake_next``
+   * - 27: ``count[0]`` stuck at 1 in ``det_output``'s ``awake_next``
      - pass
      - FAIL, 93,357 of 93,357 edges passed
    * - 111: ``active`` stuck at 0 in the channel unit's ``quiet``
      - pass
      - pass, 2 of 93,357 edges passed
-   * - 96: ``group_done`` stuck at 0 in the scheduler's group start
+   * - 95: ``group_done`` stuck at 0 in the scheduler's group start
      - pass
      - pass, 2 of 93,319 edges passed
-   * - 101: ``start_load`` inverted as the load of ``cell_threshold``
-     - pass
-     - pass, 2 of 93,357 edges passed
 
-Mutants 111, 96 and 101 cannot be seen at the ports under the specification,
-so none has a run:
+Mutants 111 and 95 cannot be seen at the ports under the specification, so
+neither has a run:
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +262,7 @@ so none has a run:
        still passes the stop, so the flop falls to zero before the clock
        stops. The term is therefore redundant, and the mutant is equivalent in
        the whole design.
-   * - 96: ``window_scheduler``: ``group_done`` stuck at 0 in the group start
+   * - 95: ``window_scheduler``: ``group_done`` stuck at 0 in the group start
      - A prepared group starts in the cycle after ``group_done`` instead of in
        the same cycle. It holds the lanes for as many cycles and decides the
        same windows, so the records, their order and every compared trailer
@@ -277,17 +277,6 @@ so none has a run:
        one cycle a group is about 0.2 cycles a window position against the 31
        used in the workload and the budget of 76, so no pixel waits either.
        Only a cycle-exact reference could tell the two apart.
-   * - 101: ``channel_unit``: ``start_load`` inverted as the load condition of
-       ``cell_threshold``
-     - The output then follows the frame's held threshold one cycle after
-       every change instead of at the start record. The held threshold
-       changes only when a frame's first pixel is taken, and the compressor
-       reads the output only while that frame's start record waits in the
-       output register. The next frame's first pixel can come before that
-       record has left only if the frame ends with at most one cell row,
-       because the frame's cells wait behind the record and its lines stop at
-       the first cell of line 4. Such a frame decides no window, so its
-       threshold is never used.
 
 The mutated netlist and the build of the clock stop testbench on it come from
 the sign-off tool's working folder, so that run is not part of ``make``.

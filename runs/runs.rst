@@ -957,6 +957,17 @@ yet.
      - 35,945 placed
      - 0.725
      - 56.0%
+   * - signoff-31 (clean checkout, 14 threads)
+     - 4a1940e
+     - sign-off
+     - +0.352
+     - 0
+     - +0.080 (fast)
+     - 0
+     - 0 (kit deck and extra rules)
+     - 36,120 placed
+     - 0.733
+     - 56.2%
 
 Rows cts-7 and grt-3 have propagated clocks, after repair at both corners,
 with placement and global-route parasitics. The global-route stage was still
@@ -1075,6 +1086,18 @@ the bench. They are recorded in ``runs/release_1_3.rst``. The layout picture
 ``runs/spare_cells.png`` is ``make spare-picture`` on either database (the
 same file).
 
+Release 1.4 is laid out anew from the RTL that mends the wait after a frame
+that ends inside its first line. signoff-30 was ``make signoff`` from a clean
+clone of commit 24250dd, stopped in its clock tree stage once a second cause
+of the wait had been found. signoff-31 is ``make signoff`` from a clean clone
+of commit 4a1940e with an empty build folder at 14 threads, beside the lock,
+and signoff-32 ``make signoff`` at commit 92dc33c on the same build, which
+rebuilt no stage. short-2, deep-1 and geometry-1 are testbench runs on cases
+and RTL versions outside the bench, bench-30, bench-31, fn-3 and fn-4 the
+function checks at 24250dd and 4a1940e, and stopmut-4 the clock stop check on
+fn-4's mutants. signoff-33 is ``signoff run --release`` on signoff-31's build, readback-33 ``make readback`` on its hand-off set, and ci-29 ``.ci/run`` at 92dc33c. They are recorded in ``runs/release_1_4.rst``.
+The layout picture ``runs/pde_final.png`` is signoff-31's.
+
 The records below cover the runs that decided something.
 
 .. toctree::
@@ -1096,4 +1119,5 @@ The records below cover the runs that decided something.
    release_1_1
    release_1_2
    release_1_3
+   release_1_4
    eco_trial
