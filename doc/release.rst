@@ -196,8 +196,7 @@ same clock architecture and spare cells.
   after block row 11: 76 lane cycles a position (specification, Rate budget).
   The ``rate`` run sends a 640x480 frame at the 60 frames/s line timing with
   every window rejected after 61 trees and gives the stall figure:
-  no stall at 75.4 lane cycles a position (signoff-27). The locked goal for ``window_cycles`` stays at 77;
-  ``signoff/pending`` lists it as looser than the budget.
+  no stall at 75.4 lane cycles a position (signoff-27).
 * **The flow.** The floorplan holds the core width of the frozen outline
   (``CORE_WIDTH``), since the larger netlist would have widened the die to
   3.551 mm2, over the locked goal. The electrical ECO buffers every net over
@@ -246,8 +245,8 @@ the lock compared.
    * - Own checks
      - ``own checks PASS`` in signoff-27
    * - Open sign-off items
-     - ``signoff/pending`` holds one project row: the locked goal for
-       ``window_cycles`` (77) is looser than the rate budget (76)
+     - one ``signoff/pending`` row, on the locked goal for
+       ``window_cycles``, which release 1.4 removes
    * - Die
      - 2,143.68 x 1,648.98 um (3.535 mm2), as in releases 1.0 to 1.2
 
@@ -322,10 +321,6 @@ buffers, which the ECO rounds mend only to their margin.
 Open items of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The locked goal for ``window_cycles`` is 77, above the rate budget of 76
-  that the specification now derives (``signoff/pending``). The ``workload``
-  run gives 31 and the ``rate`` run 75.4, so both meet either figure. The
-  lock holds 76 from release 1.4 on.
 * The ``rate`` run measures the frame's average; the average over the
   peak's positions alone is not measured.
 * A frame that ends inside its first line, within about ``0.6 W``
